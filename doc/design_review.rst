@@ -1,0 +1,151 @@
+==================
+Design review
+==================
+
+The plan was reviewed before design work, by working concrete cases through
+it and recomputing its budgets. A second review followed the changes that
+the first one caused. Every finding below was shown with a failing case, and
+the plan was fixed. The bench runs are the runs of ``celery_hsum_tb``, named
+by the plusarg that selects them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A strip AR is shown in cycle 200 and ``arready`` is high in cycles
+       200 and 201. With ``arready`` seen through a pin register, the AR
+       register cannot reload at edge 201, so the same AR is accepted
+       twice. Then 145 beats return for 144 tags and every later beat goes
+       to the wrong bank. On W a beat repeats and ``wlast`` moves
+     - serious
+     - ``arready``, ``awready`` and ``wready`` drive their channel's load
+       enables in the same cycle, within a 290 ps budget. Only outputs and
+       data inputs are registered at the pin
+     - Bench run ``ready``
+   * - DR-2
+     - A 16-beat tile burst returns back to back into a staging register
+       that takes two cycles a beat. An ``rready`` decided from the beat at
+       the head reaches the pin a cycle late, and beat 2 is accepted with
+       nowhere to go
+     - serious
+     - ``rready`` is set a beat ahead from the read tag FIFO and a credit
+       count per destination that includes the beats in the capture and
+       transport registers
+     - Bench run ``rfull``
+   * - DR-3
+     - At LANES 6, K 64 and N 960, tile 1 starts 3,840 bytes in, and its
+       first 16-beat read (3,840 to 4,351) crosses 4,096. Plane row segments
+       start at 1,920-byte steps and cross too
+     - serious
+     - Tile reads and plane writes are split at 4 KB. Every base address and
+       row stride is a multiple of 32 bytes
+     - Bench run ``burst4k``
+   * - DR-4
+     - At LANES 8 and K 8 the lanes make one point a cycle. With ``wready``
+       low for 40 cycles the packer overflows and parked results are
+       overwritten. With low thresholds and ``cand_ready`` low, the
+       candidate FIFO fills in 32 cycles
+     - serious
+     - The correlator freezes through its clock-gate enables while the
+       packer could not take one more group of results. The slot
+       counter waits while the candidate FIFO cannot take the records of
+       the harmonic pipeline
+     - Bench runs ``stall_w`` and ``stall_cand``
+   * - DR-5
+     - A ``ctl_rst_n`` pulse after a template header and 8 of its 16 words
+       leaves the parser waiting for 8 more words, so every later packet is
+       misframed, and the running job's records reach a host that has just
+       reset. After ``core_rst_n`` falls, a synchronously reset
+       ``cmd_ready`` stays high for up to three ``ctl_clk`` edges and words
+       are lost
+     - serious
+     - A ``ctl_rst_n`` alone clears the parser, the job queue and waiting
+       packets, and aborts the running job through the error drain without
+       records. The ports close from ``ctl_clk`` flops before the logic
+       behind them is reset (see R2-1)
+     - Bench runs ``reset_core``, ``reset_ctl`` and ``reset_both``
+   * - DR-6
+     - In a harmonic job of three or more segments, an SLVERR arrives on a
+       beat of segment s+1 while beats for segment s+2 wait for halves that
+       segment s still uses. If evaluation stops, ``rready`` stays low for
+       good and the error record never comes
+     - serious
+     - On the first error no new reads are issued, ``rready`` stays high,
+       the job's remaining beats are discarded and its candidates
+       suppressed, and every accepted AW gets its W beats. The error record
+       follows once every read has returned and every B response is in
+     - Bench run ``axi_err``
+   * - DR-7
+     - With the 650 ps output delay counted from the ideal clock edge, an
+       insertion delay of 250 ps at SS leaves the 432 output registers 7.5
+       ps short after clock tree synthesis, far beyond any stage margin
+     - serious
+     - Port budgets count from the mean clock arrival at the port
+       registers, which hang on one balanced branch within 30 ps of their
+       mean
+     - Post-CTS and sign-off timing of every AXI port, with the spread of
+       port-register arrivals recorded in runs/. Planned for the first full
+       pass
+   * - DR-8
+     - With 96 reads outstanding and 170 cycles of latency, plus three or
+       four cycles of our own registers, the refill reaches 96/174 = 0.55
+       beats a cycle against the 0.5625 needed
+     - serious
+     - 128 reads outstanding, which cover 220 cycles of latency at the pins.
+       The transport register is part of the design
+     - Bench run ``workload`` (harmonic job at 200 cycles of latency meets
+       its rate goal)
+   * - DR-9
+     - Beats for one bank cannot always be five beats apart, because bank 8
+       takes 32 of the 144 beats of a segment, one in 4.5 on average
+     - minor
+     - Banks 7 and 8 see routine ``rready`` stalls, handled by the credits
+       of DR-2. R2-3 later made their second staging register necessary
+     - Bench runs ``rfull`` and ``harm``
+   * - DR-10
+     - The rows of the cell table summed to 50,300 cells, not the total
+       given, and LANES 4 to 8 spans 43,300 to 57,300
+     - minor
+     - The total and the outline range were corrected, and now include the
+       later fixes. LANES is confirmed by the first synthesis
+     - Trial synthesis record (planned)
+   * - DR-11
+     - The IR drop was worked at the typical corner only. At 0.63 V, 3% is
+       18.9 mV, against 21 mV at TT for about the same current
+     - minor
+     - The grid is sized for 18.9 mV
+     - IR-drop run (planned)
+   * - R2-1
+     - With the AND gates after the output flops, a ``core_rst_n`` alone
+       pulled ``cmd_ready`` and ``cand_valid`` low at any time in the
+       ``ctl_clk`` cycle. A fall just before the edge at which the host
+       takes a word leaves the host and the block disagreeing on whether
+       the transfer happened
+     - serious
+     - Reset assertion is synchronized into ``ctl_clk`` and the ports close
+       from ``ctl_clk`` flops. The core side of the streams is reset only
+       once the ports are reported closed
+     - Bench runs ``reset_core``, ``reset_ctl`` and ``reset_both``
+   * - R2-2
+     - A freeze starts in the cycle after a spectrum word was read. The word
+       leaves the SRAM while the window holds, so after the freeze the
+       window shifts in the next word and one bin pair is lost
+     - serious
+     - The SRAM read stage is part of the freeze. A word already read when
+       the freeze takes effect is kept and used first when it ends
+     - Bench runs ``stall_w`` and ``corr``
+   * - R2-3
+     - Counting the whole credit loop from R acceptance to the next
+       ``rready``, a bank with one staging register takes a beat every 9.3
+       cycles. Bank 8 then needs 299 cycles for a 256-cycle segment, and
+       bank 7 needs 261
+     - serious
+     - Banks 7 and 8 get two staging registers and two credits each, so
+       their SRAM writes (5.3 cycles a beat) set their rate
+     - Bench runs ``workload``, ``harm`` and ``rfull``

@@ -1,0 +1,999 @@
+===============================
+Celery-HSUM block specification
+===============================
+
+Celery-HSUM is one Fourier-domain acceleration search engine of the pulsar
+search processor. The processor has 32 of these engines around one HBM3E
+stack, one per pseudo-channel, and this document covers one engine. An
+engine fetches tiles of a dedispersed spectrum over its AXI4 master port,
+correlates every bin window against up to 32 drift templates, and writes the
+resulting frequency/drift power plane back to memory. It then reads strips
+of that plane back, sums 1, 2, 4 and 8 harmonics of every fundamental, and
+reports the sums that pass their thresholds on the candidate stream. A host
+drives it with packets on the command stream.
+
+The block is one flat level, ``celery_hsum``, in ASAP7. It runs at 1.0 GHz at
+SS, 0.63 V and 100 C. The ports, the packet and record fields, and the outcome
+wherever two requests meet are specified in `Celery-HSUM interface
+<interface.rst>`__. Figures marked as estimates are planning figures, to be
+replaced by measured ones from the runs.
+
+Function
+========
+
+The host sends configuration packets (templates, thresholds, scale) and job
+descriptors on the command stream. There are two kinds of job.
+
+A correlation job reads a spectrum of complex int16 bins in tiles of up to
+1024 bins. Each correlator lane forms the complex dot product of K
+consecutive bins with the K taps of one drift template. The power unit turns
+each lane result into a 16-bit power point, and the plane packer writes the
+points back as rows of the power plane, one row per drift trial.
+
+A harmonic job reads eight strips of the plane, one per harmonic h = 1 to 8,
+where strip h holds the points at indices h*f of its row. For each
+fundamental f it forms the sums S1, S2, S4 and S8, compares each with its
+threshold, and emits a candidate record when any of them passes.
+
+Each job ends with a done record, or with an error record when the memory
+system returns an error. Jobs run one at a time, in stream order.
+
+Units
+=====
+
+Every unit runs on ``core_clk`` except the ``ctl_clk`` halves of the two
+stream FIFOs. The cell counts are planning estimates for ASAP7 and will be
+set from the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - Unit
+     - Job
+     - Cells (estimate)
+   * - ``axi_master``
+     - AR, AW and W pin registers, R and B capture, read tag FIFO, credits
+       and ``rready``, transport register, B counting, error capture
+     - 4,000
+   * - ``cmd_fifo``, ``cand_fifo``
+     - Asynchronous FIFOs of 8 words of 64 bits, Gray-coded pointers
+     - 1,800
+   * - ``cmd_parser``
+     - Packet decode, template writes, thresholds, scale, job queue of two
+     - 2,000
+   * - ``sequencer``
+     - Job order, tile ping-pong, tile and strip read scheduling, done and
+       error records
+     - 3,000
+   * - ``tile_buffer``
+     - Four spectrum SRAMs, tile staging register, window reads
+     - 800
+   * - ``bin_window``, ``template_taps``
+     - Bin window with shadow preload, tap register, copies per lane
+     - 1,500
+   * - ``corr_lane`` (LANES)
+     - Complex 16-bit by 8-bit multiply-accumulate, 32-bit accumulators
+     - 3,500 each, 21,000 at LANES 6
+   * - ``power_unit``
+     - Squares and sums lane results, shifts by the scale, saturates
+     - 6,000
+   * - ``plane_packer``
+     - Beat assembly, buffer of four beats, write bursts, freeze request
+     - 2,000
+   * - ``strip_bank`` (8)
+     - Staging registers, strided reader, SRAM wrapper
+     - 800 each for banks 1 to 6, 1,400 each for banks 7 and 8
+   * - ``harmonic_sum``
+     - Adder tree, four comparators, candidate records
+     - 1,500
+   * - wrappers
+     - ``sram_256x64``, ``sram_256x128``, ``clock_gate``, ``sync_2ff``,
+       ``reset_sync``, reset control
+     - 300
+   * - Total
+     -
+     - 51,500 at LANES 6 (44,500 at 4, 58,500 at 8)
+
+``LANES`` is 6. Any value from 4 to 8 works, and the area and throughput
+figures below are given for 4 and 8 as well.
+
+The riskiest part is the harmonic refill and strided read path (the strip
+read scheduler in ``sequencer``, ``strip_bank`` and ``harmonic_sum``),
+because throughput, single-port banks and R-channel back-pressure meet
+there. The next risks are the one-cycle accumulate loop of ``corr_lane``
+and the wide fan-out of the bin window and template taps to every lane.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 20 36
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Use
+   * - S0 to S3
+     - ``fakeram_256x64``
+     - 16.72 x 42
+     - Spectrum tiles, two SRAMs a tile, ping-pong
+   * - T
+     - ``fakeram_256x128``
+     - 16.72 x 84
+     - Templates, 32 trials of 64 taps
+   * - H1 to H8
+     - ``fakeram_256x64``
+     - 16.72 x 42
+     - Harmonic strips, halves ping-pong
+
+The macros are single-port, with a one-cycle read. Every pin is on M4 at the
+left edge, and M1 to M4 are blocked over the whole macro. Each sits behind a
+wrapper (``sram_256x64`` or ``sram_256x128``). The kit's Verilog model ORs a
+write into the old word, so our simulations use the project's own model, in
+which a write replaces the word, a read in a write cycle returns the old
+word, and the output holds between reads.
+
+Data formats
+============
+
+Byte addresses are little-endian and 40 bits wide. Every base address and
+row stride is a multiple of 32 bytes, so every access is whole beats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Item
+     - Format
+     - Packing
+   * - Spectrum bin
+     - Complex int16, real in [15:0], imaginary in [31:16]
+     - Bin n at ``spec_base + 4n``. Eight bins a beat (bin 8b+i in beat
+       bits [32i+31:32i]), two a spectrum SRAM word (bin 2w in [31:0])
+   * - Template tap
+     - Complex int8, real in [7:0], imaginary in [15:8]
+     - Eight taps a template word. Trial z, tap k is in word 8z + k/8 at
+       bits [16(k%8)+15:16(k%8)]
+   * - Plane point
+     - Unsigned 16 bits
+     - Point (z, b) at ``plane_base + z*row_stride + 2b``. Sixteen points a
+       beat (point b in bits [16(b%16)+15:16(b%16)])
+
+A tile of the spectrum lives in one ping-pong pair of spectrum SRAMs (pair 0
+is SRAMs 0 and 1, pair 1 is SRAMs 2 and 3), with the 64-bit words
+interleaved between the two SRAMs of the pair. A 256-bit beat is written as
+two 128-bit halves in two cycles, one word into each SRAM of the pair in
+each cycle.
+
+Arithmetic
+==========
+
+The arithmetic is exact and the reference model matches it bit for bit.
+
+Correlation
+-----------
+
+A correlation job has K taps, N output bins a tile, T tiles and Z drift
+trials. Global output bin b = t*N + n, with n = 0 to N-1, uses input bins b
+to b+K-1, so tile t reads input bins t*N to t*N+N+K-2. For trial z::
+
+    acc(z, b) = sum over k = 0 .. K-1 of s[b+k] * c[z][k]
+    re = sum(sr*tr - si*ti)
+    im = sum(sr*ti + si*tr)
+    point(z, b) = min(65535, (re*re + im*im) >> scale)
+
+Each product is 24 bits signed and each pair sum 25 bits. The largest
+magnitude of ``re`` or ``im`` is 64 * 2 * 2^15 * 2^7 = 2^29, so both fit in
+32-bit signed accumulators with no overflow, and ``re*re + im*im`` fits in
+60 bits. The scale is 0 to 63. A scale of 62 or more gives 0 for every value
+that can occur.
+
+Harmonic sums
+-------------
+
+A harmonic job covers fundamentals f = f0 to f0+F-1, with F = 64*S for S
+segments. P_h(f) is the plane point at address ``B_h + 2*h*f``, where B_h is
+the row base of harmonic h. The sums are unsigned and exact::
+
+    S1 = P1
+    S2 = S1 + P2                  (17 bits)
+    S4 = S2 + P3 + P4             (18 bits)
+    S8 = S4 + P5 + P6 + P7 + P8   (19 bits)
+    pass_i = S_(2^i) > T_(2^i)    for i = 0 .. 3, strictly greater
+
+A candidate record is emitted for f when any ``pass_i`` is 1. It carries the
+pass mask and the sum of the highest passing level. The thresholds are 20
+bits and reset to 0xFFFFF, which no sum can exceed (S8 is at most 524,280).
+
+Command packets and job descriptors
+===================================
+
+Every packet is a 64-bit header followed by a fixed number of payload words.
+The header holds the opcode in [3:0] and the payload length in [15:8], and
+the opcode's own fields above that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 10 68
+
+   * - Op
+     - Packet
+     - Words
+     - Meaning
+   * - 1
+     - TEMPLATE
+     - 16
+     - The 64 taps of one drift trial
+   * - 2
+     - THRESH
+     - 2
+     - The four thresholds T1, T2, T4, T8
+   * - 3
+     - SCALE
+     - 0
+     - The shift applied by the power unit
+   * - 4
+     - CORR
+     - 3
+     - Correlation job with its tag, K, N, Z and T, spectrum base, plane base
+       and row stride
+   * - 5
+     - HARM
+     - 9
+     - Harmonic job with its tag, S, f0 and the eight row bases
+
+A packet with an unknown opcode, a wrong length or a field out of range is a
+bad packet. Its payload is skipped by its own length field, and a bad-packet
+record takes its place in stream order. The bit fields and the range rules
+are given in `Celery-HSUM interface <interface.rst>`__.
+
+Records on the candidate stream
+===============================
+
+The candidate stream carries four kinds of 64-bit record, with the kind in
+[63:60]. A candidate record (1) gives the pass mask, job tag, fundamental and
+best sum. A done record (2) ends a job and counts its plane beats written
+(correlation) or its candidates (harmonic). An error record (3) replaces the
+done record of a job that met an AXI error. A bad-packet record (4) repeats
+the low 16 bits of the bad header. The fields are given in `Celery-HSUM
+interface <interface.rst>`__.
+
+Each job's candidates come out in increasing f, followed by its done or
+error record. Records of different jobs and bad packets keep stream order.
+
+Correlation job
+===============
+
+The sequencer loads tile 0 into pair 0 and tile 1 into pair 1 as soon as the
+job starts. Tile t needs ceil((N+K-1)/8) beats starting at byte
+``spec_base + 4*t*N``, read in bursts of up to 16 beats that never cross a 4
+KB boundary. The correlator starts a tile once every beat of it is written.
+When it has finished reading a pair it releases it, and the sequencer then
+fills that pair with tile t+2. Filling one pair and reading the other never
+touch the same SRAM.
+
+Inside a tile the loop order is drift trial, then output group, then tap. An
+output group is LANES consecutive output bins. In tap cycle k of group g,
+lane l multiplies bin gL+l+k of the tile by tap k of the trial, and the
+window shifts by one bin. The first LANES bins of the next group are
+preloaded into a shadow window during the current group, so there is no
+bubble between groups, between trials or between tiles whose data is
+loaded. The template word for taps 8j to 8j+7 is read once every eight
+cycles and held in the tap register.
+
+Each lane forms the four 16-by-8 products in two pipeline stages, then the
+25-bit real and imaginary sums, then accumulates them into two 32-bit
+registers. The accumulate is a one-cycle loop that loads the sum on the first
+tap and adds it on every later tap, and it is kept local to the lane. On the
+last tap the lane parks its result. The power unit takes the LANES parked
+results in lane order within the next K cycles, which K >= LANES allows, and
+produces one point a cycle through a four-stage pipeline. The packer
+gathers 16 points of one row into a beat and writes the row segment of each
+(tile, trial) in bursts of up to 4 beats. It presents a burst only when all
+of its beats are in the buffer, and splits bursts at 4 KB boundaries and at
+the end of the row segment.
+
+Plane beats come out in the order tile, trial, bin, one row segment of N/16
+beats for each trial of each tile.
+
+Freeze on write back-pressure
+-----------------------------
+
+When ``m_axi_wready`` stays low, the packer's buffer fills. Before it could
+overflow, the packer raises a freeze, and the whole correlator holds. The
+bin window, tap index, tile and template read addresses, the SRAM read stage,
+the lane pipelines and the accumulators hold through their clock-gate
+enables, so the accumulate loop gains no multiplexer. A word that was already
+being read from a spectrum or template SRAM when the freeze took effect is
+kept, and is used first when the freeze ends, so no word is lost or read
+twice. The power unit never stalls. It keeps draining parked results into the
+packer, which has reserved room for them (see `Packer buffer and freeze
+threshold`_).
+
+Harmonic job
+============
+
+Strip bank h holds the points h*f of row h, for the fundamentals of the
+current segment. Each bank is a 256x64 SRAM split into two halves of 128
+words (512 points). A segment is 64 fundamentals, and bank h needs 64h points
+of it, or 4h beats starting at ``B_h + 2*h*(f0 + 64s)`` for segment s. Bank 8
+needs 512 points, exactly one half. While one half is read for segment s, the
+other half is filled for segment s+1.
+
+Evaluation runs in slots of four cycles, one fundamental a slot. In each slot
+every bank reads once, the 64-bit word holding its point for the current
+fundamental, in a fixed cycle of the slot. The other three cycles of the slot
+are free for refill writes. A fundamental is evaluated only when every bank
+has completely written the beat that holds its point (beat h*i/16, rounded
+down, of the segment for fundamental index i). Evaluation of a segment can
+therefore start as soon as its first beats are in, and it waits only when a
+beat is late. A beat for segment s+2 waits in its staging register until
+the evaluation of segment s has ended, since it goes into the half that
+segment s reads.
+
+The adder tree forms S1, S2, S4 and S8 and compares them with the thresholds.
+The slot counter starts a fundamental only when the candidate FIFO has a free
+entry for it and for every fundamental still in the pipeline, so no record is
+lost when ``cand_ready`` is held low.
+
+Strip refill uses single-beat reads. The sequencer issues each segment's 144
+reads in the order in which evaluation needs them (bank h, beat i is first
+needed by fundamental index ceil(16i/h), and ties go to the lower bank), so
+bank h gets about one beat in every 36/h. Each R beat goes from the capture
+register through the transport register into the staging register of its
+bank, which drains into the SRAM as four 64-bit writes. Banks 1 to 6 have
+one staging register and one credit. Banks 7 and 8 have two of each.
+
+Reads and R beats
+=================
+
+All reads use one ID, so R beats return in issue order. The read tag FIFO
+records the destination of every read issued (a tile beat or a strip bank).
+Up to 128 reads are outstanding. ``m_axi_rready`` is a flop, set one beat
+ahead from the destination at the head of the tag FIFO and from a credit
+count per destination. A credit is taken when ``rready`` is given for a beat
+and returned when the staging register that beat goes into has drained, so
+the count covers the beats in the capture and transport registers too. The
+tile staging register has one credit.
+
+Job and configuration order
+===========================
+
+Packets take effect in stream order. Jobs queue two deep behind the parser.
+The sequencer runs one job at a time, and starts a job only after the job
+before it has ended and every write of it has its B response. A harmonic job
+therefore never reads a plane point that is still in flight, given that the
+memory system answers a write only once later reads will see it.
+
+A configuration packet (TEMPLATE, THRESH, SCALE) waits until every earlier
+job has ended, that is until its done or error record has been handed to the
+candidate FIFO. A template, threshold or scale therefore never changes under
+a running job, and the template SRAM is never read and written at once. A bad
+packet waits in the same way, so its record keeps its place in stream order.
+While a packet waits, the parser takes no further words and the command FIFO
+fills, which lowers ``cmd_ready``.
+
+Errors
+======
+
+On the first SLVERR or DECERR of a job, on R or on B, the job aborts. No new
+read or write burst is issued. ``rready`` is held high and the rest of the
+job's read beats are discarded without touching any staging register. The
+job's later candidates are suppressed, while records already handed to the
+candidate FIFO stay. Every AW already accepted still gets all its W beats.
+Once the tag FIFO is empty and every B response is in, the error record
+replaces the done record, and the next job runs normally. The plane region of
+an aborted correlation job is undefined, and the candidates of an aborted
+harmonic job are a prefix of the full list. Only the first error of a job is
+reported. OKAY and EXOKAY are both taken as success.
+
+Resets
+======
+
+The block has two resets, ``core_rst_n`` and ``ctl_rst_n``, both active
+low. Each is asserted asynchronously and released through a two-flop
+synchronizer in its own clock (``reset_sync``). Every register has a
+synchronous reset, except the flops inside the reset synchronizers, because
+the ASAP7 scan flops have no reset pin. Both clocks must therefore run while
+either reset is asserted. ``core_rst_n`` is also the AXI ARESETn of the
+memory system.
+
+Each domain also sees the other domain's reset level through a synchronizer
+in its own clock. The stream ports close from ``ctl_clk`` flops.
+``cmd_ready`` and ``cand_valid`` are plain ``ctl_clk`` flops with no gate
+after them. They fall at the first ``ctl_clk`` edge at which the ``ctl_clk``
+domain sees either reset, which is the next edge for ``ctl_rst_n`` and at
+most four edges after ``core_rst_n`` falls.
+
+The core halves of both FIFOs, the parser and the job queue form the stream
+logic of the ``core_clk`` side. After a ``core_rst_n``, the ``ctl_clk`` side
+reports the ports closed through a synchronizer, and only then is the stream
+logic reset. After a ``ctl_rst_n``, the stream logic is reset as soon as the
+``core_clk`` side sees that reset, because the ``ctl_clk`` halves of both
+FIFOs are then in reset already and take no word. In both cases no port
+accepts a transfer while the logic behind it is in reset. Command words
+accepted between ``core_rst_n`` falling and ``cmd_ready`` falling are
+discarded with the FIFO contents.
+
+A ``core_rst_n`` alone resets the whole ``core_clk`` domain, including the
+AXI master and the sequencer, and empties both FIFOs. The running job and the
+queued jobs are lost without records. The AXI valid outputs are low from the
+first ``core_clk`` edge after ``core_rst_n`` falls until the reset ends.
+
+A ``ctl_rst_n`` alone empties both FIFOs and clears the parser's partial
+packet, the job queue and any waiting configuration or bad packet. The
+running job is aborted through the error drain described above, and its
+records are discarded. ``cmd_ready`` stays low until the drain has ended.
+
+After either reset the thresholds return to 0xFFFFF and the scale to 0, and
+the template contents are undefined until they are written again. The host
+cannot tell which configuration packets took effect before a reset, so it
+sends the configuration again.
+
+Minimum reset length
+--------------------
+
+Each reset must be held low for at least 16 ``ctl_clk`` cycles (40 ns, or 40
+``core_clk`` cycles), alone or together with the other. A shorter pulse is
+not supported. The length covers the longest chain of synchronizers and
+handshakes that a reset must clear while it is asserted. The worst case is
+``core_rst_n`` alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 18 20
+
+   * - Step after ``core_rst_n`` falls
+     - Worst case
+     - Elapsed
+   * - Every ``core_clk`` register outside the stream logic resets
+     - 1 core cycle
+     - 1 ns
+   * - The ``ctl_clk`` domain sees the core reset through two flops
+     - 3 ctl cycles
+     - 7.5 ns
+   * - ``cmd_ready`` and ``cand_valid`` fall, the ``ctl_clk`` FIFO halves
+       reset, the ports-closed level rises
+     - 1 ctl cycle
+     - 10 ns
+   * - The ``core_clk`` side sees the ports closed through two flops
+     - 3 core cycles
+     - 13 ns
+   * - FIFO core halves, parser and job queue reset
+     - 1 core cycle
+     - 14 ns
+   * - The reset pointer values pass the pointer synchronizers, which have
+       no reset of their own, into the ``ctl_clk`` side
+     - 3 ctl cycles
+     - 21.5 ns
+
+The chain ends after about 9 ``ctl_clk`` cycles, so 16 cycles leave about 7
+cycles (18.5 ns) of margin. The same chain for ``ctl_rst_n`` alone ends after
+about 12 ns, because both sides see that reset at once. The length also lets
+the abort of a running job reach the ``ctl_clk`` side before the reset ends,
+so the ports stay closed through the drain. Every
+other register resets at the first edge of its clock, and no ``core_clk``
+pipeline needs more than one edge, since every state bit has a reset. In
+``shift`` mode the reset synchronizers are bypassed and the length does not
+apply.
+
+After the resets end, ``cmd_ready`` rises within 16 ``ctl_clk`` cycles of
+the later of the two releases, or, after a ``ctl_rst_n`` that aborted a job,
+of the last R beat or B response of that job.
+
+Clocking
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 50
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Drives
+   * - ``core_clk``
+     - 1.0 GHz
+     - 100 MHz
+     - Every unit, the 13 SRAMs, the AXI port, the core halves of both FIFOs
+   * - ``ctl_clk``
+     - 400 MHz, asynchronous
+     - 100 MHz
+     - The ``ctl_clk`` halves of both FIFOs and the stream ports
+
+The ``core_clk`` rate is set by the pseudo-channel (32 GB/s over 256 bits).
+``core_clk`` enters at the centre of the north edge and ``ctl_clk`` on the
+west edge. The port registers of the AXI port hang on one balanced branch of
+the ``core_clk`` tree, within 30 ps of their mean arrival, because the port
+budgets count from that mean. The SRAM clock pins are balanced with the
+registers that drive and capture them. The ``core_clk`` insertion delay is
+about 250 ps at SS (estimate).
+
+Every register bank of 16 bits or more with a load enable sits behind a
+``clock_gate`` (an ICG cell, with its SE pin tied to ``scan_en``).
+
+Crossings
+---------
+
+The two clocks meet only in the stream FIFOs and the reset control. The FIFO
+pointers cross in Gray code through ``sync_2ff``, and each FIFO word is read
+only after the pointer that covers it has crossed. The reset levels and the
+ports-closed level cross through two-flop synchronizers. Each crossing path
+is bounded with ``set_max_delay -ignore_clock_latency`` of 1.0 ns and
+``set_false_path -hold``. One ``core_clk`` period keeps the bits of a Gray
+pointer within one update of each other, since no pointer moves faster than
+once a ``core_clk`` cycle, and a word settles before the pointer that
+covers it has passed two synchronizer flops. Every stream output
+(``cmd_ready``, ``cand_valid`` and ``cand_data``) comes straight from a
+``ctl_clk`` flop.
+
+Scan
+----
+
+The block is full scan with 16 chains whose lengths are within 10% of each
+other. There are about 9,000 flops (estimate), so a chain holds about 560.
+A lockup latch is placed where a chain changes clock domain. In ``shift``,
+``test_mode`` and ``scan_en`` are 1, every clock gate is open, the reset
+synchronizers are bypassed, and both clock ports run at 100 MHz from one
+tester clock in phase. The SRAMs are not in the chains.
+
+Timing across levels
+--------------------
+
+The block is one flat level, so there is no hierarchy to time flat across
+and no IR-drop budget to share between levels.
+
+Floorplan
+=========
+
+The core is a 3:2 rectangle, about 218 x 145 um at LANES 6 (estimate, see
+`Cells, area and outline`_). The AXI port lies along the long north edge,
+facing the NoC. The streams, ``ctl_clk``, the resets and the test ports lie on
+the west edge.
+
+::
+
+            north edge: AR, AW, B (west of centre), R and core_clk (centre), W (east)
+   +-----------------------------------------------------------------------+
+   | AXI band: port registers, R capture, ready fan-out, AR/AW/W launch    |
+   +-----+----+----+-------------------------------------------------------+
+   |     | S0 | S3 | bin window, template taps, lanes, power unit, packer  |
+   | ctl |    |    | sequencer, parser, transport register                 |
+   | band| S1 | T  |-------------------------------------------------------|
+   | cmd |    |    | staging, strided readers, harmonic adder tree         |
+   | cand| S2 |    | [H1|H2]    [H3|H4]    [H5|H6]    [H7|H8]   south edge |
+   +-----+----+----+-------------------------------------------------------+
+
+The spectrum and template SRAMs stand in two columns of 126 um at the
+south-west, beside the window and the lanes that read them. One column holds S0,
+S1 and S2, the other S3 and the template SRAM T. The eight strip banks stand
+along the south edge in facing pairs (one of each pair mirrored), so the two
+banks of a pair share one pin channel, with the harmonic logic right above
+them. The macros keep R0 or MY orientation because their pins are on M4 at
+their left edge and must face sideways into a channel. They sit flush with the
+core edge or with each other, so that no thin rows are left. The lanes are
+kept as modules in synthesis and placed as a group between the window and the
+power unit. The transport register sits about halfway between the R pins and
+the strip banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Dimension (LANES 6, estimate)
+     - Use
+   * - 145 um height
+     - 126 um of macro column and about 19 um for the AXI band
+   * - 218 um width
+     - 167 um for ten macro widths (2 columns and 8 strip banks at 16.72 um),
+       about 51 um for the ``ctl_clk`` band (about 11 um) and five pin
+       channels of about 8 um
+   * - North edge, 707 pins
+     - About one pin per 0.31 um on M5 and M7
+   * - West edge, 169 pins
+     - About one pin per 0.86 um on M4 and M6
+
+Signals route on M1 to M7, with M1 used inside cells. M8 and M9 carry power
+only, and the M9 straps are the block's supply pins. The exact coordinates
+come from the floorplan script, which derives them from the die size and the
+macro list.
+
+Power grid
+==========
+
+The grid has M1/M2 rails along every row, M5 and M6 straps across the whole
+core (over the macros too, where the M5 straps reach the macros' M4 supply
+stripes), and a mesh of VDD/VSS strap pairs on M8 and M9. The feed points
+are the chip's bump sites over the block, not every top strap. Until the
+chip's bump map is fixed we assume power bumps on a 50 um square pitch, with
+VDD and VSS in a checkerboard, starting 25 um in from the core origin. That
+puts 12 sites over the block, 6 on each net, each feeding the nearest M9 strap
+of its own net.
+
+The block draws about 81 mW at TT (estimate), 40 mW of logic and 41 mW of
+SRAMs (3 mW for each 256x64 and 5 mW for the 256x128), or about 2.6 W/mm2 and
+116 mA on each net. The static drop limit is 3% on each rail. We size the grid
+for 3% of 0.63 V (18.9 mV) rather than of the typical supply (21 mV), so that
+it holds at the slow corner too. The planned split of the 18.9 mV is shown
+below, and the IR-drop run replaces it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part of the path
+     - Share (estimate)
+   * - Bump sites through the M8/M9 mesh
+     - 6 mV
+   * - M8 down to the M5/M6 straps
+     - 6 mV
+   * - M5/M6 straps down to the M1/M2 rails
+     - 5 mV
+   * - Rails to the cell pins
+     - 1.9 mV
+
+Sizes and margins
+=================
+
+Cells, area and outline
+-----------------------
+
+The macros cover 9,831 um2 (twelve 256x64 of 16.72 x 42 um and one 256x128
+of 16.72 x 84 um). For the cells we take an ASAP7 scan flop at 0.36 um2
+(SDFHx1, 1.35 x 0.27 um) and the other cells at 0.085 um2 on average. At
+LANES 6 that is about 9,000 flops and 42,500 other cells, or 6,893 um2. The
+first synthesis replaces both figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Cells (estimate)
+     - Cell area (um2)
+     - Core at 53% (um2)
+     - Core outline (um)
+   * - 4
+     - 44,500
+     - 6,102
+     - 30,064
+     - 212 x 142
+   * - 6
+     - 51,500
+     - 6,893
+     - 31,555
+     - 218 x 145
+   * - 8
+     - 58,500
+     - 7,684
+     - 33,047
+     - 223 x 148
+
+Utilization is the synthesized cell area plus the macros over the core, as
+the flow's core utilization counts it. The cells then fill about a third of
+the area left beside the macros. The outline is fixed at RTL freeze from the
+first synthesis.
+
+R-channel load
+--------------
+
+A segment of 64 fundamentals needs 4h beats for bank h, so 4 * (1 + 2 + ...
++ 8) = 144 beats, against 64 * 4 = 256 cycles of evaluation. The strip
+refill therefore takes 144/256 = 56% of the R channel, or 0.5625 beats a
+cycle.
+
+Outstanding reads
+-----------------
+
+At 0.5625 beats a cycle, 128 outstanding reads sustain a loop of 128/0.5625
+= 227 cycles from issuing an AR to freeing its tag. Our own stages (AR
+register, R capture, transport, tag FIFO and credit update) take about 7 of
+them, so memory latency at the pins of up to 220 cycles is covered. The
+bench memory answers after 200 cycles, which leaves 20 cycles of margin.
+
+Bank refill credit loop
+-----------------------
+
+A strip beat passes through a loop before its bank can take the next one.
+The beat is accepted at the pins and spends one cycle in the capture
+register and one in the transport register. It then loads the staging
+register, which drains in four SRAM writes. Because every fourth cycle is the
+bank's read slot, the four writes take 16/3 = 5.33 cycles on average. The
+freed credit reaches the ``rready`` flop one cycle later, and the next beat is
+accepted one cycle after that. The whole loop is 4 + 5.33 = 9.33 cycles.
+
+With one staging register and one credit, bank h can take one beat every
+9.33 cycles. Bank 8 would need 32 * 9.33 = 299 cycles a segment, which
+exceeds the 256 available, and bank 7 would need 261. With two staging
+registers and two credits, two beats share the loop, and banks 7 and 8 are
+held by their SRAM writes alone, at 5.33 cycles a beat.
+
+Because R returns in order with one ID, a bank that cannot take its beat
+stalls the whole channel. Bank h gets one beat in every 36/h of the stream,
+so if it takes a beat every c cycles the stream can run at (36/h)/c beats a
+cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Beats a segment
+     - Credits
+     - Cycles a beat
+     - Busy cycles a segment
+     - Stream pace it allows (beats a cycle)
+   * - 5
+     - 20
+     - 1
+     - 9.33
+     - 187
+     - 0.77
+   * - 6
+     - 24
+     - 1
+     - 9.33
+     - 224
+     - 0.64
+   * - 7
+     - 28
+     - 2
+     - 5.33
+     - 149
+     - 0.96
+   * - 8
+     - 32
+     - 2
+     - 5.33
+     - 171
+     - 0.84
+
+Banks 1 to 4 allow more than 0.96. The slowest is bank 6 at 0.64 beats a
+cycle, 14% above the 0.5625 needed, so the harmonic rate holds with routine
+``rready`` stalls.
+
+Tile fill
+---------
+
+A tile beat takes one cycle in each of the capture and transport registers,
+two cycles of 128-bit writes from the staging register, and one cycle for the
+credit to reach ``rready``, so the single tile credit gives one beat every 6
+cycles. A full tile of 128 beats fills in about 770 cycles after the first
+beat arrives. A tile computes for N/LANES * K * Z cycles, and the ping-pong
+keeps the lanes busy whenever that exceeds the latency plus 6 cycles a beat.
+The tightest full-size case is LANES 8, K 8, N 1,008 and one trial, which
+computes for 1,008 cycles against about 970 cycles to fill the next tile at
+200 cycles of latency. Much smaller tiles are bound by the memory latency
+instead, and the lanes then wait between tiles.
+
+Packer buffer and freeze threshold
+----------------------------------
+
+The packer shifts points into a 15-point assembly register, and the
+sixteenth point completes a beat that goes straight into a buffer of four
+beats, so the packer holds at most 4 * 16 + 15 = 79 points. Space is reserved
+a whole group at a time. Each park reserves LANES points, and each W beat
+taken frees 16. The freeze is raised as soon as the reserved count exceeds
+79 minus LANES, that is when the buffer could not take one more group. The
+results of a group that has parked, whether still parked or in the four-stage
+power pipeline, therefore always have room, and the freeze only stops the
+next park.
+A burst is presented only when all its beats are in the buffer, and four
+beats (64 points) fit within the 79, so the burst that ends a freeze can
+always be completed. At the highest plane rate (LANES 8, K 8) one point is
+made every cycle and one beat every 16 cycles, so the W channel is at most
+1/16 busy.
+
+Throughput
+----------
+
+The correlator makes LANES points every K cycles, 6 every 64 cycles at LANES
+6 and full template length. The workload's correlation job (K 64, N 960, T
+2, Z of 2 or more) has an ideal time of Z * T * N * K / LANES cycles, 40,960
+at Z 2. About 1,200 cycles are added, for the first tile fill (latency
+plus 128 beats at 6 cycles) and the last bursts and their B responses. The
+efficiency is then 97% at Z 2 and 98.6% at Z 4 (estimates).
+
+The harmonic job evaluates one fundamental every four cycles. The workload's
+job (F 2,048) has an ideal time of 8,192 cycles. Evaluation starts about 15
+cycles after the first beat, and the first beat comes about 210 cycles after
+the AR, so about 280 cycles are added with the packet, the crossings and the
+last records. The efficiency is then about 96.7% (estimate). If evaluation
+waited for a whole segment to load first, about 230 more cycles would be
+added and the efficiency would fall to about 94%, so the readiness is judged
+beat by beat.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the port registers, as
+sign-off measures them. The NoC bridge takes 650 ps of each 1,000 ps cycle
+in both directions, which leaves 350 ps on our side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Path
+     - Derivation
+     - Left for logic and wire
+   * - AXI data input to its pin register
+     - 350 ps less 30 ps setup uncertainty, about 30 ps setup, and up to 30 ps
+       of the register's clock arriving before the mean
+     - 260 ps, so the register is placed within a few um of its pin
+   * - AXI ready input to its channel's load enables
+     - 350 ps less 30 ps uncertainty and about 30 ps setup at the enable's
+       endpoint. A clock-gate enable also loses the time by which the gate's
+       own clock arrives ahead of the mean
+     - 290 ps, for a fan-out of up to 290 W registers
+   * - AXI output register to its pin
+     - 350 ps less 30 ps uncertainty, about 50 ps clock to output, and up to
+       30 ps of the register's clock arriving after the mean
+     - 240 ps for the wire and the output buffer
+   * - Stream input to its first register
+     - 2,500 ps less 1,100 ps input delay and 75 ps uncertainty
+     - 1,325 ps less setup
+   * - Stream output flop to its pin
+     - 2,500 ps less 1,200 ps output delay and 75 ps uncertainty
+     - 1,225 ps less clock to output
+
+The ready inputs are the one exception to registering every input at its
+pin. ``m_axi_arready``, ``m_axi_awready`` and ``m_axi_wready`` drive the load
+enables of their own channel's output registers in the same cycle, because a
+pin register would let a request be accepted twice. The W registers and
+their clock gates are placed around the ``wready`` pin for that reason. There
+is no path from an input to an output.
+
+The capture register must stay within a few um of its pins, so it cannot
+also drive the 225 um to the farthest strip bank and the fan-out into eleven
+256-bit staging registers in one cycle. The transport register splits that
+path in two halves of about 115 um.
+
+SRAM budgets
+------------
+
+The SRAM Liberty is a single typical view (clock to output 218 ps, setup and
+hold 50 ps), so sign-off derates the macros by 10%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Path
+     - Derivation
+     - Left for logic and wire
+   * - SRAM read to first register
+     - 1,000 ps less 240 ps clock to output (derated), 30 ps uncertainty
+       and about 30 ps setup
+     - 700 ps
+   * - Register to SRAM input
+     - 1,000 ps less 55 ps setup (derated), 30 ps uncertainty and about 50
+       ps clock to output
+     - 865 ps
+   * - SRAM input hold
+     - 55 ps hold (derated) and 8 ps uncertainty against about 20 ps clock
+       to output at FF
+     - about 45 ps of hold buffers at FF
+
+The hold buffers cost about 100 ps at SS, which the 865 ps absorbs as long as
+the logic in front of each SRAM input stays short. We therefore place the
+registers that drive each SRAM in its pin channel. The strided bank reads
+into the harmonic adder tree and the tile reads into the window use the 700
+ps for macro wire and the point select.
+
+Stage setup margins
+-------------------
+
+Each stage of the flow has a setup margin, which is the most slack that the
+next stage may lose, and each stage ends with at least the sum of its own
+and the later margins. The margins are planning figures, given for
+``core_clk`` and scaled by period for ``ctl_clk``, and the first full run
+confirms them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Margin (loss to the next stage)
+     - Required WNS at the end of the stage
+     - What the next stage adds
+   * - Synthesis
+     - 100 ps (10%)
+     - 200 ps
+     - Wires, fan-out buffering, scan multiplexers
+   * - Placement
+     - 50 ps (5%)
+     - 100 ps
+     - Clock skew, clock-gate and SRAM clock arrival
+   * - Clock tree
+     - 30 ps (3%)
+     - 50 ps
+     - Detours around the macros, congestion
+   * - Global route
+     - 20 ps (2%)
+     - 20 ps
+     - Extracted parasitics in place of estimates
+   * - Final
+     -
+     - 0 ps
+     -
+
+The 20 ps of the global route stage is the RC correlation target of the
+Celery-HSUM requirements (section Targets).
+
+Lane accumulate
+---------------
+
+The accumulate loop is a 32-bit add with clear and the scan multiplexer in
+one cycle. No pipelining elsewhere relaxes it, so each lane keeps its
+accumulator, adder and clear local.
+
+Flow
+====
+
+The flow is OpenROAD-flow-scripts with our own hooks. The technology set-up
+is generated at build time from the installed kit (LEF, Liberty for SS, TT and
+FF, tracks and sites), and it only removes or tightens. It holds the cell
+lists (dont-use, clock buffers and inverters, hold buffers, tie, tap and fill)
+and per-layer R and C for pre-route estimates, fitted to OpenRCX extraction of
+this block's routed database. Synthesis keeps the lanes as modules and uses
+RVT first, then LVT and SLVT, with SLVT at most 35% of the cells. The hooks do
+the floorplan and macro placement, pins, power grid, scan insertion and
+stitching, clock tree, repair and ECO. These set-up files, cell lists, RC
+table and stage margins become the flow's defaults for the next blocks.
+
+Targets
+=======
+
+The targets come from the Celery-HSUM requirements (sections Clocks and
+modes, Targets and Floorplan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Target
+     - Value
+   * - Clocks
+     - ``core_clk`` 1.0 GHz, ``ctl_clk`` 400 MHz, ``shift`` 100 MHz, at
+       SS/0.63 V/100 C
+   * - Setup uncertainty
+     - 30 ps on ``core_clk``, 75 ps on ``ctl_clk``
+   * - Hold uncertainty
+     - 8 ps, met at SS and FF
+   * - AXI port delays
+     - 650 ps in, 650 ps out
+   * - Stream port delays
+     - 1.1 ns in, 1.2 ns out
+   * - Crossings
+     - At most 1.0 ns
+   * - Starting utilization
+     - 53%
+   * - SLVT cells
+     - At most 35%
+   * - Static IR drop
+     - 3% on each rail
+   * - Scan
+     - At most 16 chains, lengths within 10%
+   * - RC correlation
+     - Estimated wire delay within 10% of extracted on 90% of nets longer
+       than 20 um, global-route WNS within 20 ps of extracted WNS
+   * - Stage margins
+     - Slack lost from each stage to the next within that stage's margin
+   * - Correlator efficiency
+     - 100 * plane_points * taps / (lanes * plane_cycles) of at least 95
+   * - Harmonic efficiency
+     - 400 * fundamentals / harmonic_cycles of at least 95
+
+Verification
+============
+
+A Python reference model computes the expected plane and records from the same
+command words as the bench. The self-checking testbench ``celery_hsum_tb``
+drives the command stream, models the memory system on the AXI port with a
+configurable read latency, and compares the memory image and the candidate
+stream with the model. Its runs and what each one covers are listed in `Design
+review <design_review.rst>`__. The workload run prints the FIGURE lines
+``plane_points``, ``plane_cycles``, ``lanes``, ``taps``, ``fundamentals`` and
+``harmonic_cycles``, where the cycle counts run in ``core_clk`` cycles from
+the job's command being accepted to its done record.
