@@ -1,7 +1,7 @@
 // Shared sizes, job descriptor and stream codes
 package celery_pkg;
 
-  localparam int LANES = 6;
+  localparam int LANES = 4;
 
   // Command opcodes
   localparam logic [3:0] OP_TEMPLATE = 4'd1;
