@@ -1,0 +1,513 @@
+`timescale 1ns/1ps
+
+// AXI4 slave memory with protocol checks for the block's master port
+module axi_memory (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic [3:0]   arid,
+  input  logic [39:0]  araddr,
+  input  logic [7:0]   arlen,
+  input  logic [2:0]   arsize,
+  input  logic [1:0]   arburst,
+  input  logic         arlock,
+  input  logic [3:0]   arcache,
+  input  logic [2:0]   arprot,
+  input  logic [3:0]   arqos,
+  input  logic         arvalid,
+  output logic         arready,
+
+  input  logic [3:0]   awid,
+  input  logic [39:0]  awaddr,
+  input  logic [7:0]   awlen,
+  input  logic [2:0]   awsize,
+  input  logic [1:0]   awburst,
+  input  logic         awlock,
+  input  logic [3:0]   awcache,
+  input  logic [2:0]   awprot,
+  input  logic [3:0]   awqos,
+  input  logic         awvalid,
+  output logic         awready,
+
+  input  logic [255:0] wdata,
+  input  logic [31:0]  wstrb,
+  input  logic         wlast,
+  input  logic         wvalid,
+  output logic         wready,
+
+  output logic [3:0]   rid,
+  output logic [255:0] rdata,
+  output logic [1:0]   rresp,
+  output logic         rlast,
+  output logic         rvalid,
+  input  logic         rready,
+
+  output logic [3:0]   bid,
+  output logic [1:0]   bresp,
+  output logic         bvalid,
+  input  logic         bready
+);
+
+  localparam int BEATS = 32768;
+  localparam logic [39:0] WINDOW_BYTES = 40'h10_0000;
+  localparam int MAX_OUTSTANDING = 128;
+  localparam int MAX_REPORTS = 12;
+
+  // ready modes: 0 high, 1 random, 2 long stalls, 3 long high stretches then random
+  localparam int CHANNEL_AR = 0;
+  localparam int CHANNEL_AW = 1;
+  localparam int CHANNEL_W = 2;
+
+  // storage
+  logic [255:0] contents [0:BEATS-1];
+  logic [255:0] expected [0:BEATS-1];
+  logic [255:0] scratch_low [0:BEATS-1];
+  logic [255:0] scratch_high [0:BEATS-1];
+  bit           dont_care [0:BEATS-1];
+  logic [31:0]  dc_list [0:8191];
+
+  // settings from the testbench
+  int          ready_mode [3];
+  int          r_gap_mode;
+  int          read_latency;
+  int          b_latency_max;
+  logic [39:0] r_error_first;
+  logic [39:0] r_error_last;
+  logic [1:0]  r_error_resp;
+  logic [39:0] b_error_first;
+  logic [39:0] b_error_last;
+  logic [1:0]  b_error_resp;
+
+  // results
+  int     failures;
+  int     reports;
+  longint cycle;
+  longint ar_count;
+  longint ar_beats;
+  longint r_beats;
+  longint aw_count;
+  longint aw_beats;
+  longint w_beats;
+  longint b_count;
+  longint activity;
+  int     outstanding;
+  int     max_outstanding;
+
+  // read bursts in flight
+  logic [39:0] read_address [$];
+  int          read_left [$];
+  longint      read_due [$];
+
+  // write side
+  logic [39:0]  write_address [$];
+  int           write_length [$];
+  logic [255:0] write_data [$];
+  int           write_burst_beats [$];
+  int           write_beat_count;
+  logic [1:0]   b_resp_queue [$];
+  longint       b_due [$];
+
+  // registered outputs, closed while the memory system is in reset
+  logic         arready_q;
+  logic         awready_q;
+  logic         wready_q;
+  logic         rvalid_q;
+  logic         bvalid_q;
+
+  assign arready = rst_n & arready_q;
+  assign awready = rst_n & awready_q;
+  assign wready = rst_n & wready_q;
+  assign rvalid = rst_n & rvalid_q;
+  assign bvalid = rst_n & bvalid_q;
+  assign rid = 4'd0;
+  assign bid = 4'd0;
+
+  // per-channel ready pattern state
+  int ready_left [3];
+  bit ready_phase [3];
+
+  // previous-edge samples for stability checks
+  bit           powered;
+  int           reset_edges;
+  logic         ar_pending;
+  logic [63:0]  ar_held;
+  logic         aw_pending;
+  logic [63:0]  aw_held;
+  logic         w_pending;
+  logic [288:0] w_held;
+  logic         aw_accepted_last;
+  logic [47:0]  aw_last_request;
+
+  initial begin
+    failures = 0;
+    reports = 0;
+    for (int channel = 0; channel < 3; channel++) begin
+      ready_mode[channel] = 0;
+      ready_left[channel] = 0;
+      ready_phase[channel] = 1'b1;
+    end
+    r_gap_mode = 0;
+    read_latency = 20;
+    b_latency_max = 8;
+    r_error_first = '0;
+    r_error_last = '0;
+    r_error_resp = 2'd0;
+    b_error_first = '0;
+    b_error_last = '0;
+    b_error_resp = 2'd0;
+    cycle = 0;
+    arready_q = 1'b0;
+    awready_q = 1'b0;
+    wready_q = 1'b0;
+    rvalid_q = 1'b0;
+    bvalid_q = 1'b0;
+    rdata = '0;
+    rresp = 2'd0;
+    rlast = 1'b0;
+    bresp = 2'd0;
+    powered = 1'b0;
+    reset_edges = 0;
+    activity = 0;
+    clear_state();
+    clear_counters();
+  end
+
+  function automatic void fail(string check, string detail);
+    failures++;
+    if (reports < MAX_REPORTS)
+      $display("BENCH FAIL %s: %s (t=%0.3f ns, core cycle %0d)", check, detail, $realtime, cycle);
+    reports++;
+  endfunction
+
+  function automatic void clear_state();
+    read_address.delete();
+    read_left.delete();
+    read_due.delete();
+    write_address.delete();
+    write_length.delete();
+    write_data.delete();
+    write_burst_beats.delete();
+    write_beat_count = 0;
+    b_resp_queue.delete();
+    b_due.delete();
+    outstanding = 0;
+    ar_pending = 1'b0;
+    aw_pending = 1'b0;
+    w_pending = 1'b0;
+    aw_accepted_last = 1'b0;
+    ar_held = '0;
+    aw_held = '0;
+    w_held = '0;
+    aw_last_request = '0;
+  endfunction
+
+  function automatic void clear_counters();
+    ar_count = 0;
+    ar_beats = 0;
+    r_beats = 0;
+    aw_count = 0;
+    aw_beats = 0;
+    w_beats = 0;
+    b_count = 0;
+    max_outstanding = 0;
+  endfunction
+
+  function automatic bit idle();
+    return read_address.size() == 0 && write_address.size() == 0 && write_data.size() == 0
+        && write_burst_beats.size() == 0 && b_resp_queue.size() == 0 && !rvalid_q && !bvalid_q;
+  endfunction
+
+  // case files
+  function automatic bit file_exists(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic load(string folder);
+    for (int beat = 0; beat < BEATS; beat++) begin
+      contents[beat] = '0;
+      scratch_low[beat] = '0;
+      scratch_high[beat] = '1;
+      dont_care[beat] = 1'b0;
+    end
+    for (int index = 0; index < 8192; index++)
+      dc_list[index] = 32'hFFFF_FFFF;
+
+    if (!file_exists({folder, "/mem.hex"}))
+      fail("case files", {"missing ", folder, "/mem.hex"});
+    else
+      $readmemh({folder, "/mem.hex"}, contents);
+
+    if (!file_exists({folder, "/exp.hex"})) begin
+      fail("case files", {"missing ", folder, "/exp.hex"});
+    end else begin
+      $readmemh({folder, "/exp.hex"}, scratch_low);
+      $readmemh({folder, "/exp.hex"}, scratch_high);
+    end
+    for (int beat = 0; beat < BEATS; beat++)
+      expected[beat] = (scratch_low[beat] == scratch_high[beat]) ? scratch_low[beat] : contents[beat];
+
+    if (!file_exists({folder, "/dc.hex"})) begin
+      fail("case files", {"missing ", folder, "/dc.hex"});
+    end else begin
+      $readmemh({folder, "/dc.hex"}, dc_list);
+    end
+    for (int index = 0; index + 1 < 8192; index += 2) begin
+      if (dc_list[index] == 32'hFFFF_FFFF)
+        break;
+      if (dc_list[index + 1] == 32'hFFFF_FFFF || dc_list[index + 1] < dc_list[index]) begin
+        fail("case files", $sformatf("%s/dc.hex has an unpaired or reversed range at line %0d", folder, index));
+        break;
+      end
+      for (int beat = dc_list[index]; beat <= dc_list[index + 1] && beat < BEATS; beat++)
+        dont_care[beat] = 1'b1;
+    end
+  endtask
+
+  function automatic int compare();
+    int mismatches;
+    mismatches = 0;
+    for (int beat = 0; beat < BEATS; beat++) begin
+      if (!dont_care[beat] && contents[beat] !== expected[beat]) begin
+        if (mismatches < 6)
+          fail("memory image", $sformatf("beat %0d (address 0x%0h): expected %064h, seen %064h",
+                                         beat, beat * 32, expected[beat], contents[beat]));
+        mismatches++;
+      end
+    end
+    if (mismatches > 6)
+      fail("memory image", $sformatf("%0d beats differ in all", mismatches));
+    return mismatches;
+  endfunction
+
+  // ready patterns
+  function automatic bit next_ready(int channel);
+    case (ready_mode[channel])
+      0: return 1'b1;
+      1: return 1'($urandom_range(0, 1));
+      2: begin
+        if (ready_left[channel] == 0) begin
+          ready_phase[channel] = !ready_phase[channel];
+          ready_left[channel] = ready_phase[channel] ? $urandom_range(10, 120) : $urandom_range(40, 400);
+        end
+        ready_left[channel]--;
+        return ready_phase[channel];
+      end
+      default: begin
+        // phase 1 holds ready high for a long stretch, phase 0 toggles it every cycle at random
+        if (ready_left[channel] == 0) begin
+          ready_phase[channel] = !ready_phase[channel];
+          ready_left[channel] = ready_phase[channel] ? $urandom_range(300, 2500) : $urandom_range(100, 600);
+        end
+        ready_left[channel]--;
+        return ready_phase[channel] ? 1'b1 : 1'($urandom_range(0, 1));
+      end
+    endcase
+  endfunction
+
+  function automatic bit in_window(logic [39:0] address, logic [39:0] first, logic [39:0] last);
+    return first != 0 && address >= first && address <= last;
+  endfunction
+
+  function automatic logic [1:0] read_response(logic [39:0] address);
+    if (address >= WINDOW_BYTES)
+      return 2'd3;
+    if (in_window(address, r_error_first, r_error_last))
+      return r_error_resp;
+    return 2'd0;
+  endfunction
+
+  // request checks shared by AR and AW
+  function automatic void check_request(string channel, logic [3:0] id, logic [39:0] address, logic [7:0] length,
+                                        logic [2:0] size, logic [1:0] burst, logic lock, logic [3:0] cache,
+                                        logic [2:0] prot, logic [3:0] qos, int max_length);
+    if (id != 4'd0)
+      fail({"AXI ", channel, " id"}, $sformatf("id %0d, every transfer must use id 0", id));
+    if (size != 3'd5)
+      fail({"AXI ", channel, " size"}, $sformatf("size %0d, expected 5 (32 bytes)", size));
+    if (burst != 2'b01)
+      fail({"AXI ", channel, " burst type"}, $sformatf("burst %0d, expected INCR", burst));
+    if (lock != 1'b0 || cache != 4'b0011 || prot != 3'b000 || qos != 4'b0000)
+      fail({"AXI ", channel, " attributes"}, $sformatf("lock %0d cache %0h prot %0h qos %0h", lock, cache, prot, qos));
+    if (address[4:0] != 5'd0)
+      fail({"AXI ", channel, " alignment"}, $sformatf("address 0x%0h is not a multiple of 32", address));
+    if (int'(length) + 1 > max_length)
+      fail({"AXI ", channel, " length"}, $sformatf("%0d beats at 0x%0h, at most %0d allowed", length + 1, address, max_length));
+    if (int'(address[11:0]) + 32 * (int'(length) + 1) > 4096)
+      fail({"AXI ", channel, " 4KB crossing"}, $sformatf("%0d beats from 0x%0h cross a 4 KB boundary", length + 1, address));
+  endfunction
+
+  // bus process
+  always @(posedge clk) begin
+    cycle++;
+
+    // valids must be low from the second edge of a reset on
+    reset_edges = rst_n ? 0 : reset_edges + 1;
+    if (rst_n)
+      powered = 1'b1;
+    if (powered && reset_edges >= 2 && (arvalid || awvalid || wvalid))
+      fail("AXI valid in reset", $sformatf("arvalid %0b awvalid %0b wvalid %0b with core_rst_n low", arvalid, awvalid, wvalid));
+
+    if (!rst_n) begin
+      clear_state();
+      arready_q <= 1'b0;
+      awready_q <= 1'b0;
+      wready_q <= 1'b0;
+      rvalid_q <= 1'b0;
+      bvalid_q <= 1'b0;
+      rlast <= 1'b0;
+    end else begin
+      logic ar_take;
+      logic aw_take;
+      logic w_take;
+      logic r_take;
+      logic b_take;
+      ar_take = arvalid && arready_q;
+      aw_take = awvalid && awready_q;
+      w_take = wvalid && wready_q;
+      r_take = rvalid_q && rready;
+      b_take = bvalid_q && bready;
+      if (ar_take || aw_take || w_take || r_take || b_take)
+        activity++;
+
+      // a stalled request must hold
+      if (ar_pending && (!arvalid || {arid, araddr, arlen} != ar_held[51:0]))
+        fail("AXI AR stability", "arvalid dropped or AR payload changed before arready");
+      if (aw_pending && (!awvalid || {awid, awaddr, awlen} != aw_held[51:0]))
+        fail("AXI AW stability", "awvalid dropped or AW payload changed before awready");
+      if (w_pending && (!wvalid || {wlast, wstrb, wdata} != w_held))
+        fail("AXI W stability", "wvalid dropped or W payload changed before wready");
+      ar_pending = arvalid && !arready_q;
+      ar_held = {12'd0, arid, araddr, arlen};
+      aw_pending = awvalid && !awready_q;
+      aw_held = {12'd0, awid, awaddr, awlen};
+      w_pending = wvalid && !wready_q;
+      w_held = {wlast, wstrb, wdata};
+
+      // read requests
+      if (ar_take) begin
+        check_request("AR", arid, araddr, arlen, arsize, arburst, arlock, arcache, arprot, arqos, 16);
+        read_address.push_back(araddr);
+        read_left.push_back(int'(arlen) + 1);
+        read_due.push_back(cycle + longint'(read_latency));
+        ar_count++;
+        ar_beats += int'(arlen) + 1;
+        outstanding += int'(arlen) + 1;
+        if (outstanding > max_outstanding)
+          max_outstanding = outstanding;
+        if (outstanding > MAX_OUTSTANDING)
+          fail("AXI read outstanding", $sformatf("%0d read beats outstanding, at most %0d allowed", outstanding, MAX_OUTSTANDING));
+      end
+
+      // read data, back to back unless gaps are asked for
+      if (r_take) begin
+        r_beats++;
+        outstanding--;
+        read_address[0] = read_address[0] + 40'd32;
+        read_left[0] = read_left[0] - 1;
+        if (read_left[0] == 0) begin
+          void'(read_address.pop_front());
+          void'(read_left.pop_front());
+          void'(read_due.pop_front());
+        end
+      end
+      if (!rvalid_q || r_take) begin
+        if (read_address.size() > 0 && read_due[0] <= cycle && (r_gap_mode == 0 || $urandom_range(0, 4) != 0)) begin
+          logic [39:0] address;
+          address = read_address[0];
+          rvalid_q <= 1'b1;
+          rresp <= read_response(address);
+          rdata <= (address < WINDOW_BYTES) ? contents[address[19:5]] : '0;
+          rlast <= read_left[0] == 1;
+        end else begin
+          rvalid_q <= 1'b0;
+          rlast <= 1'b0;
+        end
+      end
+
+      // write requests
+      if (aw_take) begin
+        check_request("AW", awid, awaddr, awlen, awsize, awburst, awlock, awcache, awprot, awqos, 4);
+        if (aw_accepted_last && aw_last_request == {awaddr, awlen})
+          fail("AXI AW repeated", $sformatf("AW to 0x%0h accepted on two edges in a row", awaddr));
+        write_address.push_back(awaddr);
+        write_length.push_back(int'(awlen) + 1);
+        aw_count++;
+        aw_beats += int'(awlen) + 1;
+      end
+      aw_accepted_last = aw_take;
+      aw_last_request = {awaddr, awlen};
+
+      // write data, which may run ahead of its AW
+      if (w_take) begin
+        if (wstrb != '1)
+          fail("AXI W strobe", $sformatf("wstrb %08h, expected all ones", wstrb));
+        write_data.push_back(wdata);
+        write_beat_count++;
+        w_beats++;
+        if (wlast) begin
+          write_burst_beats.push_back(write_beat_count);
+          write_beat_count = 0;
+        end else if (write_beat_count > 4) begin
+          fail("AXI W last", $sformatf("%0d W beats without wlast", write_beat_count));
+          write_beat_count = 0;
+        end
+      end
+
+      // commit bursts that have both address and data
+      while (write_address.size() > 0 && write_burst_beats.size() > 0) begin
+        logic [39:0] address;
+        int          length;
+        int          beats;
+        logic [1:0]  response;
+        address = write_address.pop_front();
+        length = write_length.pop_front();
+        beats = write_burst_beats.pop_front();
+        if (beats != length)
+          fail("AXI W last", $sformatf("burst at 0x%0h has awlen+1 = %0d but wlast came on beat %0d", address, length, beats));
+        response = 2'd0;
+        for (int beat = 0; beat < beats; beat++) begin
+          logic [39:0]  beat_address;
+          logic [255:0] data;
+          beat_address = address + 40'(32 * beat);
+          // Keep pop_front out of a ?: operator, where Verilator 5.046 gave zero for the last queued beat.
+          data = '0;
+          if (write_data.size() > 0)
+            data = write_data.pop_front();
+          if (beat_address >= WINDOW_BYTES)
+            response = 2'd3;
+          else if (in_window(beat_address, b_error_first, b_error_last))
+            response = (response == 2'd3) ? response : b_error_resp;
+          else
+            contents[beat_address[19:5]] = data;
+        end
+        b_resp_queue.push_back(response);
+        b_due.push_back(cycle + longint'($urandom_range(1, b_latency_max)));
+      end
+
+      // write responses in order
+      if (b_take) begin
+        b_count++;
+        void'(b_resp_queue.pop_front());
+        void'(b_due.pop_front());
+      end
+      if (!bvalid_q || b_take) begin
+        if (b_resp_queue.size() > 0 && b_due[0] <= cycle) begin
+          bvalid_q <= 1'b1;
+          bresp <= b_resp_queue[0];
+        end else begin
+          bvalid_q <= 1'b0;
+        end
+      end
+
+      arready_q <= next_ready(CHANNEL_AR);
+      awready_q <= next_ready(CHANNEL_AW);
+      wready_q <= next_ready(CHANNEL_W);
+    end
+  end
+
+endmodule
