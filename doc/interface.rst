@@ -663,7 +663,10 @@ Errors
 
 On the first SLVERR or DECERR of a job, on R or on B, the job aborts:
 
-* No new AR or AW is issued for the job.
+* No new AR or AW is issued for the job. Reads already queued inside the
+  block still go out, so at most 4 ARs are accepted after the edge that
+  takes the first error response (the AR pin register, the two-entry read
+  request queue and the sequencer's request register).
 * ``rready`` stays high and the job's remaining read beats are discarded.
 * Later candidates of the job are suppressed. Records already taken into the
   candidate FIFO still come out.

@@ -180,7 +180,14 @@ def beat_ranges(beats):
 # Memory image
 
 class Memory:
-    def __init__(self, image=None):
+    """A 1 MiB window of the address space starting at a 1 MiB aligned base."""
+
+    def __init__(self, image=None, base=None):
+        if base is None:
+            base = image.base if isinstance(image, Memory) else 0
+        if base % MEMORY_BYTES or base + MEMORY_BYTES > ADDRESS_LIMIT:
+            raise ValueError("the memory base must be 1 MiB aligned and below 2^40")
+        self.base = base
         self.data = bytearray(MEMORY_BYTES)
         if image is None:
             return
@@ -203,19 +210,28 @@ class Memory:
     def set_beat(self, index, value):
         self.data[BEAT_BYTES * index:BEAT_BYTES * (index + 1)] = value.to_bytes(BEAT_BYTES, "little")
 
+    def holds(self, address):
+        return 0 <= address - self.base < MEMORY_BYTES
+
+    def beat_of(self, address):
+        return (address - self.base) // BEAT_BYTES
+
     def read16(self, address):
-        if address + 2 > MEMORY_BYTES:
+        offset = address - self.base
+        if not 0 <= offset <= MEMORY_BYTES - 2:
             return 0
-        return self.data[address] | (self.data[address + 1] << 8)
+        return self.data[offset] | (self.data[offset + 1] << 8)
 
     def write16(self, address, value):
-        self.data[address] = value & 0xFF
-        self.data[address + 1] = value >> 8
+        offset = address - self.base
+        self.data[offset] = value & 0xFF
+        self.data[offset + 1] = value >> 8
 
     def read_bin(self, address):
-        if address + 4 > MEMORY_BYTES:
+        offset = address - self.base
+        if not 0 <= offset <= MEMORY_BYTES - 4:
             return 0, 0
-        return unpack_bin(int.from_bytes(self.data[address:address + 4], "little"))
+        return unpack_bin(int.from_bytes(self.data[offset:offset + 4], "little"))
 
     def nonzero_beats(self):
         beats = {}
@@ -362,11 +378,11 @@ class Result:
 
 
 class CeleryModel:
-    def __init__(self, lanes=6, memory=None, read_error=None, write_error=None):
+    def __init__(self, lanes=6, memory=None, read_error=None, write_error=None, base=None):
         if not 4 <= lanes <= 8:
             raise ValueError("LANES must be 4 to 8")
         self.lanes = lanes
-        self.memory = Memory(memory)
+        self.memory = Memory(memory, base)
         self.read_error = read_error
         self.write_error = write_error
         self.templates = [None] * TRIALS
@@ -443,7 +459,7 @@ class CeleryModel:
             for address in addresses:
                 if address >= ADDRESS_LIMIT:
                     raise ModelError("address 0x%x does not fit in 40 bits" % address)
-                if address >= MEMORY_BYTES:
+                if not self.memory.holds(address):
                     found.add((channel, RESP_DECERR))
                 elif window is not None and window.covers(address):
                     found.add((channel, window.resp))
@@ -455,12 +471,12 @@ class CeleryModel:
 
     def check_reads(self, reads):
         for address in reads:
-            beat = address // BEAT_BYTES
-            if address < MEMORY_BYTES and beat in self.dont_care:
+            beat = self.memory.beat_of(address)
+            if self.memory.holds(address) and beat in self.dont_care:
                 raise ModelError("beat 0x%x is read after an aborted job left it undefined" % beat)
 
     def mark(self, addresses):
-        self.touched.update(address // BEAT_BYTES for address in addresses if address < MEMORY_BYTES)
+        self.touched.update(self.memory.beat_of(address) for address in addresses if self.memory.holds(address))
 
     # Correlation
 
@@ -494,7 +510,7 @@ class CeleryModel:
         self.check_templates(job)
         self.check_reads(reads)
         self.mark(reads + writes)
-        beats = {address // BEAT_BYTES for address in writes if address < MEMORY_BYTES}
+        beats = {self.memory.beat_of(address) for address in writes if self.memory.holds(address)}
         if error is None:
             for address, power in self.correlation_powers(job):
                 self.memory.write16(address, power_point(power, self.scale))
@@ -553,7 +569,7 @@ class CeleryModel:
         )
 
 
-def run(commands, memory=None, lanes=6, read_error=None, write_error=None):
-    model = CeleryModel(lanes, memory, read_error, write_error)
+def run(commands, memory=None, lanes=6, read_error=None, write_error=None, base=None):
+    model = CeleryModel(lanes, memory, read_error, write_error, base)
     model.feed(commands)
     return model.result()

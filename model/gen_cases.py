@@ -50,20 +50,22 @@ def beat_lines(beats):
 
 
 class CaseBuilder:
-    def __init__(self, name, lanes, seed, latency):
+    def __init__(self, name, lanes, seed, latency, base):
         self.name = name
         self.lanes = lanes
         self.group = math.lcm(16, lanes)
         self.random = random.Random(seed)
         self.latency = latency
-        self.initial = model.Memory()
-        self.model = model.CeleryModel(lanes)
+        self.base = base
+        self.initial = model.Memory(base=base)
+        self.model = model.CeleryModel(lanes, base=base)
         self.commands = []
         self.figures = (0, 0, 0)
         self.tag = 0
         self.free = 0x1000
 
     # Memory layout
+    # Placements are offsets into the case's memory window, and the packets add the window base.
 
     def place(self, size, phase=0):
         address = self.free + (phase - self.free) % 4096
@@ -142,10 +144,11 @@ class CaseBuilder:
     def corr_words(self, taps, bins, trials, tiles, spectrum_base, plane_base, row_stride=None):
         if row_stride is None:
             row_stride = model.round_up(2 * tiles * bins, model.BEAT_BYTES)
-        return model.corr_packet(self.next_tag(), taps, bins, trials, tiles, spectrum_base, plane_base, row_stride)
+        return model.corr_packet(self.next_tag(), taps, bins, trials, tiles, self.base + spectrum_base,
+                                 self.base + plane_base, row_stride)
 
     def harm_words(self, segments, f0, row_bases):
-        return model.harm_packet(self.next_tag(), segments, f0, row_bases)
+        return model.harm_packet(self.next_tag(), segments, f0, [self.base + row for row in row_bases])
 
     def spectrum_for(self, taps, bins, tiles):
         tile_beats = -(-(bins + taps - 1) // 8)
@@ -222,7 +225,7 @@ class CaseBuilder:
             self.figures[0],
             self.figures[1],
             self.figures[2],
-            0,
+            self.base,
         ]
         expected = {index: result.memory.beat(index) for index in result.written}
         ranges = ["%08x %08x" % pair for pair in result.dont_care]
@@ -521,6 +524,9 @@ def axi_err_case(case):
     plane_j = case.place(2 * row_stride)
     plane_k = case.place(2 * row_stride)
     plane_l = case.place(2 * row_stride)
+    full_bins = (model.TILE_BINS - 64) // group * group
+    full_stride = model.round_up(2 * 3 * full_bins, model.BEAT_BYTES)
+    plane_full = case.place(full_stride)
     top = model.MEMORY_BYTES - 3 * 1024
     case.preload_points(top, case.random_points(1536, 2500))
 
@@ -545,6 +551,10 @@ def axi_err_case(case):
     case.template(1)
     words = case.corr_words(taps, bins, 2, 4, spectrum_a, plane_a, row_stride)
     case.scale(case.scale_for(words))
+
+    # R SLVERR on beat 10 of the first of three full tiles. Most of tile 1 is then still held back by
+    # the limit of 128 outstanding reads, and none of it may be issued after the error.
+    case.send(case.corr_words(64, full_bins, 1, 3, read_beat - 32 * 10, plane_full, full_stride))
 
     # R SLVERR in a tile, then a good job
     case.send(words)
@@ -601,22 +611,24 @@ def reset_case(case):
     case.send(case.harm_words(1, 64, rows))
 
 
+# Name, builder, read latency and memory window base. Between them the bases set and clear every
+# address bit from 20 to 39.
 CASE_LIST = [
-    ("workload", workload_case, 200),
-    ("corr", corr_case, 64),
-    ("harm", harm_case, 200),
-    ("config", config_case, 64),
-    ("stall", stall_case, 64),
-    ("axi_err", axi_err_case, 64),
-    ("reset", reset_case, 64),
+    ("workload", workload_case, 200, 0xFF_FFF0_0000),
+    ("corr", corr_case, 64, 0xA5_5A50_0000),
+    ("harm", harm_case, 200, 0x5A_A5A0_0000),
+    ("config", config_case, 64, 0),
+    ("stall", stall_case, 64, 0),
+    ("axi_err", axi_err_case, 64, 0),
+    ("reset", reset_case, 64, 0),
 ]
 
 
 def generate(output=CASES, lanes=None):
     lanes = read_lanes(lanes)
     summary = {}
-    for seed, (name, build, latency) in enumerate(CASE_LIST, start=1):
-        case = CaseBuilder(name, lanes, 0xCE1E << 8 | seed, latency)
+    for seed, (name, build, latency, base) in enumerate(CASE_LIST, start=1):
+        case = CaseBuilder(name, lanes, 0xCE1E << 8 | seed, latency, base)
         build(case)
         summary[name] = case.write(Path(output) / name)
     return lanes, summary

@@ -53,6 +53,12 @@ module axi_memory (
   localparam int MAX_OUTSTANDING = 128;
   localparam int MAX_REPORTS = 12;
 
+  // After the edge that takes a job's first error response, the block may still issue the reads
+  // already between its sequencer and the pins: the AR pin register, the two-entry request queue
+  // and the sequencer's request register. One of them can be refilled in the cycle in which the
+  // error sits in the capture register, so at most four ARs follow the error.
+  localparam int ARS_AFTER_ERROR = 4;
+
   // ready modes: 0 high, 1 random, 2 long stalls, 3 long high stretches then random
   localparam int CHANNEL_AR = 0;
   localparam int CHANNEL_AW = 1;
@@ -69,6 +75,7 @@ module axi_memory (
   // settings from the testbench
   int          ready_mode [3];
   int          r_gap_mode;
+  logic [39:0] window_base;
   int          read_latency;
   int          b_latency_max;
   logic [39:0] r_error_first;
@@ -92,6 +99,11 @@ module axi_memory (
   longint activity;
   int     outstanding;
   int     max_outstanding;
+  int     max_ars_after_error;
+
+  // reads issued after an error response, until the aborted job's reads have all returned
+  bit     error_seen;
+  int     ars_after_error;
 
   // read bursts in flight
   logic [39:0] read_address [$];
@@ -147,6 +159,7 @@ module axi_memory (
       ready_phase[channel] = 1'b1;
     end
     r_gap_mode = 0;
+    window_base = '0;
     read_latency = 20;
     b_latency_max = 8;
     r_error_first = '0;
@@ -191,6 +204,8 @@ module axi_memory (
     b_resp_queue.delete();
     b_due.delete();
     outstanding = 0;
+    error_seen = 1'b0;
+    ars_after_error = 0;
     ar_pending = 1'b0;
     aw_pending = 1'b0;
     w_pending = 1'b0;
@@ -210,6 +225,7 @@ module axi_memory (
     w_beats = 0;
     b_count = 0;
     max_outstanding = 0;
+    max_ars_after_error = 0;
   endfunction
 
   function automatic bit idle();
@@ -275,7 +291,7 @@ module axi_memory (
       if (!dont_care[beat] && contents[beat] !== expected[beat]) begin
         if (mismatches < 6)
           fail("memory image", $sformatf("beat %0d (address 0x%0h): expected %064h, seen %064h",
-                                         beat, beat * 32, expected[beat], contents[beat]));
+                                         beat, window_base + 40'(beat * 32), expected[beat], contents[beat]));
         mismatches++;
       end
     end
@@ -313,8 +329,19 @@ module axi_memory (
     return first != 0 && address >= first && address <= last;
   endfunction
 
+  // The window wraps with the 40-bit address, so an address below the base is outside it too.
+  function automatic bit in_memory(logic [39:0] address);
+    return address - window_base < WINDOW_BYTES;
+  endfunction
+
+  function automatic int beat_index(logic [39:0] address);
+    logic [39:0] offset;
+    offset = address - window_base;
+    return int'(offset[19:5]);
+  endfunction
+
   function automatic logic [1:0] read_response(logic [39:0] address);
-    if (address >= WINDOW_BYTES)
+    if (!in_memory(address))
       return 2'd3;
     if (in_window(address, r_error_first, r_error_last))
       return r_error_resp;
@@ -421,7 +448,7 @@ module axi_memory (
           address = read_address[0];
           rvalid_q <= 1'b1;
           rresp <= read_response(address);
-          rdata <= (address < WINDOW_BYTES) ? contents[address[19:5]] : '0;
+          rdata <= in_memory(address) ? contents[beat_index(address)] : '0;
           rlast <= read_left[0] == 1;
         end else begin
           rvalid_q <= 1'b0;
@@ -478,12 +505,12 @@ module axi_memory (
           data = '0;
           if (write_data.size() > 0)
             data = write_data.pop_front();
-          if (beat_address >= WINDOW_BYTES)
+          if (!in_memory(beat_address))
             response = 2'd3;
           else if (in_window(beat_address, b_error_first, b_error_last))
             response = (response == 2'd3) ? response : b_error_resp;
           else
-            contents[beat_address[19:5]] = data;
+            contents[beat_index(beat_address)] = data;
         end
         b_resp_queue.push_back(response);
         b_due.push_back(cycle + longint'($urandom_range(1, b_latency_max)));
@@ -503,6 +530,22 @@ module axi_memory (
           bvalid_q <= 1'b0;
         end
       end
+
+      // reads after an error
+      if (ar_take && error_seen) begin
+        ars_after_error++;
+        if (ars_after_error > max_ars_after_error)
+          max_ars_after_error = ars_after_error;
+        if (ars_after_error == ARS_AFTER_ERROR + 1)
+          fail("AR after error", $sformatf("AR %0d after the error response, at 0x%0h: at most %0d may follow it",
+                                           ars_after_error, araddr, ARS_AFTER_ERROR));
+      end
+      if (!error_seen && ((r_take && rresp[1]) || (b_take && bresp[1]))) begin
+        error_seen = 1'b1;
+        ars_after_error = 0;
+      end
+      if (outstanding == 0 && !arvalid)
+        error_seen = 1'b0;
 
       arready_q <= next_ready(CHANNEL_AR);
       awready_q <= next_ready(CHANNEL_AW);

@@ -25,6 +25,7 @@ module celery_hsum_tb;
   logic ctl_clk;
   logic core_rst_n;
   logic ctl_rst_n;
+  logic test_mode;
 
   initial begin
     core_clk = 1'b0;
@@ -139,7 +140,7 @@ module celery_hsum_tb;
     .cand_valid    (cand_valid),
     .cand_ready    (cand_ready),
     .cand_data     (cand_data),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_en       (1'b0),
     .scan_in       (16'd0),
     .scan_out      (scan_out)
@@ -480,6 +481,7 @@ module celery_hsum_tb;
 
     memory.load(folder);
     memory.read_latency = int'(meta[8]);
+    memory.window_base = meta[13][39:0];
     memory.r_error_first = meta[2][39:0];
     memory.r_error_last = meta[3][39:0];
     memory.r_error_resp = meta[4][1:0];
@@ -487,8 +489,8 @@ module celery_hsum_tb;
     memory.b_error_last = meta[6][39:0];
     memory.b_error_resp = meta[7][1:0];
     parse_commands();
-    $display("case %s: %0d command words, %0d records, %0d jobs, read latency %0d", name, command_count, record_count,
-             job_kind.size(), meta[8]);
+    $display("case %s: %0d command words, %0d records, %0d jobs, read latency %0d, memory at 0x%0h", name, command_count,
+             record_count, job_kind.size(), meta[8], meta[13]);
   endtask
 
   // Events fall on a 10 ps grid offset by 6 ps, clear of every clock edge.
@@ -512,9 +514,10 @@ module celery_hsum_tb;
     measure_started = 1'b0;
   endfunction
 
-  function automatic void queue_probe(logic [3:0] opcode);
-    source.push({60'd0, opcode});
-    record_check.expect_record(1'b0, {4'd4, 44'd0, 12'd0, opcode});
+  // A probe is a header with an unknown opcode in [3:0] and a marker in the ignored bits [7:4].
+  function automatic void queue_probe(logic [7:0] header);
+    source.push({56'd0, header});
+    record_check.expect_record(1'b0, {4'd4, 44'd0, 8'd0, header});
     stream_offset++;
   endfunction
 
@@ -684,22 +687,21 @@ module celery_hsum_tb;
 
   // A reset in the middle of traffic, then a fresh stream that starts with a probe offered from the
   // first ctl_clk cycle after the reset ends. Records handed over while the reset closes the port
-  // belong to the old stream and are ignored.
+  // must still be the old stream's next ones, and the rest of that stream is dropped.
   task automatic reset_and_rerun(int kind, real skew, bit whole_case, string label);
-    record_check.enabled = 1'b0;
     source.flush();
     fork
       hold_reset(kind, skew);
       begin
         #(RESET_NS / 2.0 + (skew > 0.0 ? skew : -skew));
         new_stream();
-        queue_probe(4'hF);
+        queue_probe(8'h0F);
         if (whole_case)
           queue_case(0, command_count - 1);
+        record_check.enabled = 1'b1;
         clear_counters_on_accept = 1'b1;
       end
     join
-    record_check.enabled = 1'b1;
     wait_idle(label);
     if (whole_case)
       check_counts(label);
@@ -727,6 +729,7 @@ module celery_hsum_tb;
     for (int point = 0; point < 6; point++) begin
       new_stream();
       queue_case(0, command_count - 1);
+      record_check.enabled = 1'b1;
       #(run_ns * 0.01 * real'($urandom_range(3, 90)));
       align();
       reset_and_rerun(kind, random_skew(kind), 1'b1, $sformatf("rerun after reset %0d", point));
@@ -753,7 +756,7 @@ module celery_hsum_tb;
     sink.stall_mode = 0;
     source.gap_mode = 0;
     new_stream();
-    queue_probe(4'hE);
+    queue_probe(8'h0E);
     record_check.enabled = 1'b1;
     while (words_accepted == 0)
       @(posedge ctl_clk);
@@ -771,7 +774,8 @@ module celery_hsum_tb;
     for (int step = 0; step < steps; step++) begin
       longint accepted_before;
       new_stream();
-      queue_probe(4'hE);
+      queue_probe(8'h0E);
+      record_check.enabled = 1'b1;
       accepted_before = words_accepted;
       while (words_accepted == accepted_before)
         @(posedge ctl_clk);
@@ -780,10 +784,47 @@ module celery_hsum_tb;
       reset_and_rerun(kind, 0.0, 1'b0, $sformatf("probe after reset at step %0d", step));
     end
 
+    // A full candidate FIFO drains into the reset. Every record taken before the port closes must
+    // be the next probe, none repeated or left over from an earlier lap of the FIFO.
+    for (int point = 0; point < 8; point++) begin
+      new_stream();
+      sink.stall_mode = 3;
+      for (int index = 0; index < 16; index++)
+        queue_probe({4'(index), 4'hD});
+      record_check.enabled = 1'b1;
+      while (!source.empty())
+        @(posedge ctl_clk);
+      repeat (100) @(posedge ctl_clk);
+      sink.stall_mode = 0;
+      #(0.01 * real'($urandom_range(0, 2000)));
+      align();
+      reset_and_rerun(kind, random_skew(kind), 1'b0, $sformatf("probe after reset of a full FIFO %0d", point));
+    end
+
     // a last full run after the sweep
     source.gap_mode = 1;
     sink.stall_mode = 1;
     run_clean("last run");
+
+    // With test_mode high the resets act straight from the pins, and the block must still work.
+    if (kind == 2) begin
+      align();
+      core_rst_n = 1'b0;
+      ctl_rst_n = 1'b0;
+      test_mode = 1'b1;
+      #(RESET_NS);
+      align();
+      core_rst_n = 1'b1;
+      #(0.01 * real'($urandom_range(0, 500)));
+      ctl_rst_n = 1'b1;
+      run_clean("test mode run");
+      new_stream();
+      queue_case(0, command_count - 1);
+      record_check.enabled = 1'b1;
+      #(run_ns * 0.01 * real'($urandom_range(10, 80)));
+      align();
+      reset_and_rerun(kind, random_skew(kind), 1'b1, "test mode rerun after reset");
+    end
   endtask
 
   // test set-up
@@ -843,6 +884,7 @@ module celery_hsum_tb;
     $timeformat(-9, 3, " ns", 0);
     core_rst_n = 1'b0;
     ctl_rst_n = 1'b0;
+    test_mode = 1'b0;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -905,8 +947,9 @@ module celery_hsum_tb;
         run_clean(names[index]);
 
       void'(memory.compare());
-      $display("case %s done at %0.3f ns: %0d records, %0d read beats, %0d write beats, peak %0d reads outstanding",
-               names[index], $realtime, record_check.matched, memory.ar_beats, memory.w_beats, memory.max_outstanding);
+      $display("case %s done at %0.3f ns: %0d records, %0d read beats, %0d write beats, peak %0d reads outstanding, %0d ARs after an error",
+               names[index], $realtime, record_check.matched, memory.ar_beats, memory.w_beats, memory.max_outstanding,
+               memory.max_ars_after_error);
     end
 
     if (total_failures() == 0) begin

@@ -7,7 +7,7 @@ module stream_sink (
   output logic ready
 );
 
-  // stall modes: 0 none, 1 random, 2 long stalls
+  // stall modes: 0 none, 1 random, 2 long stalls, 3 held low
   int stall_mode;
   int stall_left;
   bit stall_phase;
@@ -23,6 +23,7 @@ module stream_sink (
     case (stall_mode)
       0: ready <= 1'b1;
       1: ready <= $urandom_range(0, 2) != 0;
+      3: ready <= 1'b0;
       default: begin
         if (stall_left == 0) begin
           stall_phase = !stall_phase;

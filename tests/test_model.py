@@ -241,6 +241,23 @@ def test_write_errors():
     assert result.dont_care == [(0x7FFF, 0x7FFF)]
 
 
+def test_memory_window_base():
+    base = 0xA5_5A50_0000
+    low = spectrum_image(0x0, {index: (300 - index, index - 7) for index in range(16 + 7)})
+    high = model.Memory(low, base)
+    commands = model.template_packet(0, zero_taps(k0=(3, -4), k5=(-128, 127)))
+    result = model.run(commands + model.corr_packet(1, 8, 16, 1, 1, 0x0, 0x1000, 0x20), low, lanes=4)
+    moved = model.run(commands + model.corr_packet(1, 8, 16, 1, 1, base, base + 0x1000, 0x20), high, lanes=4)
+    assert moved.records == result.records == [(False, 0x2401000000000001)]
+    assert moved.written == result.written == [0x1000 // 32]
+    assert moved.memory.data == result.memory.data
+
+    # Below the base and past the window end are both outside it
+    for spectrum in (base - 0x100000, base + model.MEMORY_BYTES):
+        outside = model.run(commands + model.corr_packet(2, 8, 16, 1, 1, spectrum, base + 0x1000, 0x20), high, lanes=4)
+        assert outside.records == [(False, 0x3302000000000000)]
+
+
 def test_timing_dependent_streams_are_refused():
     memory = spectrum_image(0x0, {index: (5, 5) for index in range(40)})
     commands = model.template_packet(0, zero_taps(k0=(1, 1)))
@@ -278,6 +295,7 @@ def test_case_files_are_consistent():
             lines[file_name] = text[1:]
         meta = [int(line, 16) for line in lines["meta.hex"]]
         assert len(meta) == 14
+        assert meta[13] % model.MEMORY_BYTES == 0 and meta[13] + model.MEMORY_BYTES <= model.ADDRESS_LIMIT
         assert meta[0] == len(lines["cmd.hex"])
         assert meta[1] == len(lines["cand.hex"])
         assert all(len(line) == 17 and line[0] in "01" for line in lines["cand.hex"])
@@ -288,3 +306,7 @@ def test_case_files_are_consistent():
     assert workload[8] == 200
     assert workload[11] == 64
     assert workload[12] == 2048
+    bases = [int((ROOT / "tests/cases" / name / "meta.hex").read_text().splitlines()[14], 16) for name in CASE_NAMES]
+    high_bits = [(base >> 20) & 0xFFFFF for base in bases]
+    assert all(any(bits >> bit & 1 for bits in high_bits) for bit in range(20))
+    assert all(any(not bits >> bit & 1 for bits in high_bits) for bit in range(20))
