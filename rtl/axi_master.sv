@@ -530,7 +530,10 @@ module axi_master (
   end
 
   // B capture and count
+  // The count takes each AW load a cycle late, so that awready, which arrives late in its cycle,
+  // reaches only the pin registers' load enables and not the 12-bit add.
   logic [11:0] writes_pending_q;
+  logic        aw_loaded_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -538,14 +541,16 @@ module axi_master (
       b_valid_q <= 1'b0;
       b_resp_q <= 2'd0;
       writes_pending_q <= 12'd0;
+      aw_loaded_q <= 1'b0;
     end else begin
       m_axi_bready <= 1'b1;
       b_valid_q <= m_axi_bvalid && m_axi_bready;
       b_resp_q <= m_axi_bresp;
-      writes_pending_q <= writes_pending_q + {11'd0, aw_ready && aw_valid} - {11'd0, b_valid_q};
+      aw_loaded_q <= aw_ready && aw_valid;
+      writes_pending_q <= writes_pending_q + {11'd0, aw_loaded_q} - {11'd0, b_valid_q};
     end
   end
 
-  assign writes_idle = (writes_pending_q == 12'd0) && !m_axi_wvalid;
+  assign writes_idle = (writes_pending_q == 12'd0) && !aw_loaded_q && !m_axi_wvalid;
 
 endmodule

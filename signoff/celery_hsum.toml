@@ -18,6 +18,20 @@ sdc = ["constraints/celery_hsum.func.sdc"]
 name = "shift"
 sdc = ["constraints/celery_hsum.shift.sdc"]
 
+# Port budgets the specification leaves to the project: half a core_clk cycle for the idle scan
+# ports in func, and the tester's 2 ns of the 10 ns shift period at every port in shift
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]

@@ -1,0 +1,98 @@
+# celery_hsum implementation
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+export FLOW_HOME
+
+PLATFORM_DIR := $(CURDIR)/build/platform/asap7
+FLOW_DIR := $(CURDIR)/build/flow
+RESULTS := $(FLOW_DIR)/results/asap7/celery_hsum/base
+LOGS := $(FLOW_DIR)/logs/asap7/celery_hsum/base
+STAMPS := $(FLOW_DIR)/stamps
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(NUM_CORES)
+RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
+
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_FILES := $(wildcard $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_[RLS]*_1x_220121a.lef \
+  $(KIT)/lef/fakeram_256x*.lef $(KIT)/lib/NLDM/asap7sc7p5t_*_*VT_[STF][SF]_nldm_2*.lib* $(KIT)/lib/NLDM/fakeram_256x*.lib \
+  $(KIT)/openRoad/make_tracks.tcl $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules)
+PLATFORM_INPUTS := $(wildcard flow/platform/*) $(KIT_FILES)
+RTL := $(sort $(wildcard rtl/*.sv))
+SDC := constraints/celery_hsum.func.sdc
+FLOORPLAN_HOOKS := flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl
+PLACE_HOOKS := flow/pins.tcl flow/place_repair.tcl
+
+.PHONY: platform synth floorplan place ci-flow check-floorplan ci FORCE
+FORCE:
+
+# Stamps hold a hash of each stage's inputs and change only when the content does
+$(STAMPS)/platform.hash: FORCE
+	@scripts/stamp.sh $@ $(PLATFORM_INPUTS)
+
+$(STAMPS)/synth.hash: $(STAMPS)/platform.hash FORCE
+	@scripts/stamp.sh $@ $(RTL) flow/config.mk $(STAMPS)/platform.hash
+
+$(STAMPS)/floorplan.hash: $(RESULTS)/1_synth.odb FORCE
+	@scripts/stamp.sh $@ $(RESULTS)/1_2_yosys.v $(SDC) flow/config.mk $(FLOORPLAN_HOOKS) $(STAMPS)/platform.hash
+
+$(STAMPS)/global_place.hash: $(RESULTS)/2_floorplan.odb FORCE
+	@scripts/stamp.sh $@ $(STAMPS)/floorplan.hash flow/pins.tcl flow/scan_stitch.tcl
+
+$(STAMPS)/place.hash: $(RESULTS)/3_3_place_gp.odb FORCE
+	@scripts/stamp.sh $@ $(STAMPS)/global_place.hash $(PLACE_HOOKS)
+
+# Technology set-up
+platform: $(PLATFORM_DIR)/GENERATED
+
+$(PLATFORM_DIR)/GENERATED: $(STAMPS)/platform.hash
+	tclsh flow/platform/setup.tcl $(KIT) $(PLATFORM_DIR)
+
+# Synthesis
+synth: $(RESULTS)/1_synth.odb
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.hash $(PLATFORM_DIR)/GENERATED
+	rm -f $(RESULTS)/clock_period.txt
+	$(ORFS) $(RESULTS)/clock_period.txt do-yosys-canonicalize do-yosys do-1_synth
+
+# Floorplan, macros, taps, power grid and scan swap
+floorplan: $(RESULTS)/2_floorplan.odb
+
+# The scan swap replaces every flop, which drops the exceptions that name them from the
+# session's constraints, so later steps read the source SDC again instead of the written one.
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.hash
+	cp $(SDC) $(RESULTS)/1_synth.sdc
+	$(ORFS) do-2_1_floorplan
+	cp $(SDC) $(RESULTS)/2_1_floorplan.sdc
+	$(ORFS) do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+# Global placement with pins
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place.hash
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# Timing repair and detailed placement
+place: $(RESULTS)/3_place.odb
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place.hash
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call RUN,flow/report_place.tcl,3_6_report_place)
+
+# Placed design against the floorplan targets
+CHECK_STAGE ?= 3_place
+export CHECK_STAGE
+check-floorplan: $(RESULTS)/$(CHECK_STAGE).odb
+	$(call RUN,scripts/check_floorplan.tcl,check_floorplan)
+
+# Continuous integration: through global placement
+ci-flow: $(RESULTS)/3_3_place_gp.odb
+	$(call RUN,flow/ci_checks.tcl,ci_checks_flow) CHECK_MODE=flow
+	$(call RUN,flow/ci_checks.tcl,ci_checks_func) CHECK_MODE=func
+	$(call RUN,flow/ci_checks.tcl,ci_checks_shift) CHECK_MODE=shift
+
+# The README's test command: model tests, bench and mutants, the flow through global
+# placement with its checks, the early sign-off run and the floorplan and scan targets
+ci:
+	python3 -m pytest -q tests
+	signoff run signoff/celery_hsum.toml --only lock,design,bench,mutants -j $(NUM_CORES)
+	$(MAKE) ci-flow
+	signoff run signoff/celery_hsum.toml --early $(RESULTS)/3_3_place_gp.odb -j $(NUM_CORES)
+	$(MAKE) check-floorplan CHECK_STAGE=3_3_place_gp

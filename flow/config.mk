@@ -1,0 +1,62 @@
+# OpenROAD-flow-scripts settings for celery_hsum
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export DESIGN_NAME = celery_hsum
+export DESIGN_NICKNAME = celery_hsum
+export PLATFORM = asap7
+export PLATFORM_DIR = $(PROJECT_DIR)/build/platform/asap7
+export WORK_HOME = $(PROJECT_DIR)/build/flow
+export FLOW_VARIANT ?= base
+
+# Sources and constraints
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/constraints/celery_hsum.func.sdc
+export CELERY_FLOW_SDC = 1
+
+# Vt flavours and corners
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+
+# Stage setup margins in ps. Each stage repairs to its margin, which must cover the
+# slack lost between it and the next stage.
+export SYNTH_SETUP_MARGIN = 100
+export PLACE_SETUP_MARGIN = 50
+export CTS_SETUP_MARGIN = 30
+export GRT_SETUP_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
+do-4_1_cts: export SETUP_SLACK_MARGIN = $(CTS_SETUP_MARGIN)
+do-5_1_grt: export SETUP_SLACK_MARGIN = $(GRT_SETUP_MARGIN)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 1000
+export ABC_CLOCK_PERIOD_IN_PS := $(shell echo $$((1000 - $(SYNTH_SETUP_MARGIN))))
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# Floorplan
+export CORE_UTILIZATION = 53
+export CORE_ASPECT_RATIO = 0.6667
+export CORE_MARGIN = 2.16
+export CTL_BAND_WIDTH = 12
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export MACRO_PLACE_HALO = 1.08 1.08
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+
+# Pins
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
+export SKIP_REPORT_METRICS ?= 0
