@@ -1,0 +1,37 @@
+Runs
+====
+
+Each row is one run of the flow on the commit named. Slack is at SS with
+the sign-off constraints (5% derates, the locked uncertainties), in ps. A
+record of each run that decided something is beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS core_clk / ctl_clk
+     - TNS core_clk
+     - Hold (fast)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - `R01 <r01-trial-synthesis.rst>`__
+     - ``b616437``, ``9a96aff``
+     - synthesis, LANES 6 then 4
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not run
+     - 11,373 at LANES 6, 9,828 at LANES 4
+   * - `R02 <r02-first-placement.rst>`__
+     - ``9804600`` with the ``axi_master`` of ``07c0c7e``
+     - detailed placement
+     - -23.1 / +372.4
+     - -64.1
+     - -4.6 (ideal clocks)
+     - 0.194 (global placement density)
+     - not run
+     - 11,141 (20,773 with SRAMs)
