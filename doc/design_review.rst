@@ -45,7 +45,7 @@ by the plusarg that selects them.
      - serious
      - Tile reads and plane writes are split at 4 KB. Every base address and
        row stride is a multiple of 32 bytes
-     - Bench run ``burst4k``
+     - Bench run ``burst4k``, which covers the case at LANES 4
    * - DR-4
      - At LANES 8 and K 8 the lanes make one point a cycle. With ``wready``
        low for 40 cycles the packer overflows and parked results are
@@ -99,8 +99,8 @@ by the plusarg that selects them.
      - serious
      - 128 reads outstanding, which cover 220 cycles of latency at the pins.
        The transport register is part of the design
-     - Bench run ``workload`` (harmonic job at 200 cycles of latency meets
-       its rate goal)
+     - Bench run ``workload`` (harmonic efficiency 97.2% at 200 cycles of
+       latency, against the 95% goal)
    * - DR-9
      - Beats for one bank cannot always be five beats apart, because bank 8
        takes 32 of the 144 beats of a segment, one in 4.5 on average
@@ -112,9 +112,9 @@ by the plusarg that selects them.
      - The rows of the cell table summed to 50,300 cells, not the total
        given, and LANES 4 to 8 spans 43,300 to 57,300
      - minor
-     - The total and the outline range were corrected, and now include the
-       later fixes. LANES is confirmed by the first synthesis
-     - Trial synthesis record (planned)
+     - The total and the outline range were corrected. LANES was then set
+       from the trial synthesis, to 4 at 74,190 cells
+     - Run R01
    * - DR-11
      - The IR drop was worked at the typical corner only. At 0.63 V, 3% is
        18.9 mV, against 21 mV at TT for about the same current
@@ -128,10 +128,12 @@ by the plusarg that selects them.
        takes a word leaves the host and the block disagreeing on whether
        the transfer happened
      - serious
-     - Reset assertion is synchronized into ``ctl_clk`` and the ports close
-       from ``ctl_clk`` flops. The core side of the streams is reset only
-       once the ports are reported closed
-     - Bench runs ``reset_core``, ``reset_ctl`` and ``reset_both``
+     - Each domain sees the other domain's reset through two plain flops,
+       on assertion and release, and the ports close from ``ctl_clk``
+       flops. The core side of the streams is reset on a ``core_rst_n``
+       only once the ports are seen closed
+     - Bench runs ``reset_core``, ``reset_ctl`` and ``reset_both``, which
+       check that the ports change only at ``ctl_clk`` edges
    * - R2-2
      - A freeze starts in the cycle after a spectrum word was read. The word
        leaves the SRAM while the window holds, so after the freeze the
@@ -139,7 +141,9 @@ by the plusarg that selects them.
      - serious
      - The SRAM read stage is part of the freeze. A word already read when
        the freeze takes effect is kept and used first when it ends
-     - Bench runs ``stall_w`` and ``corr``
+     - Bench run ``stall_w``, with freezes in both tile pairs at K 8. At
+       LANES 4 no word is in flight when a freeze starts (see `Verification
+       notes`_)
    * - R2-3
      - Counting the whole credit loop from R acceptance to the next
        ``rready``, a bank with one staging register takes a beat every 9.3
@@ -148,4 +152,39 @@ by the plusarg that selects them.
      - serious
      - Banks 7 and 8 get two staging registers and two credits each, so
        their SRAM writes (5.3 cycles a beat) set their rate
-     - Bench runs ``workload``, ``harm`` and ``rfull``
+     - Bench run ``workload`` (harmonic efficiency 97.2% with two staging
+       registers on banks 7 and 8), and runs ``harm`` and ``rfull``
+
+Verification notes
+==================
+
+The testbench passes all 12 runs, and the workload run meets both rate
+goals (see `Celery-HSUM block specification <plan.rst>`__, section
+Throughput). The runs together reach at least 90% of the RTL's lines and
+branches. They catch at
+least 26 of the 30 mutants drawn over all modules and 14 of the 20 drawn in
+control logic. Two surviving mutants cannot be caught by any bench run at
+LANES 4, and they stand as known weaknesses of the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Note
+   * - Survivor: ``reset_ctrl`` ports-closed synchronizer output inverted
+     - The core stream logic would be reset on a ``core_rst_n`` before the
+       ports close. The effect cannot reach the ports, because the
+       ``ctl_clk`` side sees the core reset through a two-flop synchronizer
+       of the same depth as any pointer change that the early reset causes,
+       so the ``ctl_clk`` side is in reset by the time such a change
+       arrives
+   * - Survivor: read enable of spectrum SRAM 3 stuck on
+     - At LANES 4 every group starts on a boundary of four bins, so the
+       spectrum SRAMs are read only in cycles 0, 2 and K-2 of a group and
+       never in the cycle a freeze starts. No word is in flight at a
+       freeze, so the held SRAM output is never needed. The case is
+       reachable at LANES 6 or 8
+   * - ``reset_both``, test-mode phase
+     - The run also applies the resets with ``test_mode`` at 1, where they
+       act straight from the pins with every synchronizer bypassed

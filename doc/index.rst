@@ -15,5 +15,5 @@ is built in ASAP7 for 1.0 GHz at SS, 0.63 V and 100 C.
   record, and the outcome wherever two requests meet.
 * `Celery-HSUM integration <integration.rst>`__ gives the notes for the chip
   team.
-* `Design review <design_review.rst>`__ gives the review findings and the
-  runs that cover them.
+* `Design review <design_review.rst>`__ gives the review findings, the
+  runs that cover them, and the known weaknesses of the testbench.

@@ -81,18 +81,19 @@ into one. The ready inputs ``m_axi_arready``, ``m_axi_awready`` and
 block, so the bridge must drive them from registers within its own 650 ps.
 There is no combinational path from an input to an output. The pins lie along
 the north edge (AR, AW and B west of centre, R at the centre, W east of
-centre), on M5 and M7.
+centre), on M5 and M7. The stream, clock, reset and test pins lie on the
+west edge, on M4 and M6. The die is 240.04 x 161.475 um.
 
 Power
 =====
 
 The block uses one supply pair, VDD and VSS, at 0.7 V nominal and 0.63 V at
-the slow corner. M8 and M9 carry
-power only, and the M9 straps are the supply pins. The grid is fed at the
-chip's bump sites over the block. Until the chip's bump map is fixed, the
-block assumes power bumps on a 50 um square pitch, VDD and VSS in a
-checkerboard, starting 25 um in from the core origin, which gives 6 sites on
-each net. The grid is sized so that the static drop stays within 3% of 0.63 V
+the slow corner. M8 and M9 carry power only, and the M9 straps are the
+supply pins. The grid is fed at the chip's bump sites over the block. Until
+the chip's bump map is fixed, the block assumes power bumps on a 50 um
+square pitch, VDD and VSS in a checkerboard, starting 25 um in from the core
+origin, which gives 15 sites over the block, 8 on one net and 7 on the
+other. The grid is sized so that the static drop stays within 3% of 0.63 V
 (18.9 mV) for about 81 mW at TT (estimate). If the chip's sites differ, the
 IR-drop run must be repeated with the real sites. The block routes no signal
 on M8 or M9.
@@ -116,10 +117,11 @@ Scan
    * - ``scan_out[15:0]``
      - Chain outputs, on the west edge
 
-The block has 16 chains of about 560 flops each (estimate), with lengths
-within 10% of each other. A lockup latch sits where a chain passes from one
-clock domain to the other. The SRAMs are not scanned. The netlist carries
-the stitched chains.
+The block has 16 chains, stitched by location, with one lockup latch where
+chain 15 passes from ``ctl_clk`` to ``core_clk``. Every scan flop inverts,
+and the SRAMs are not scanned. The chain lengths, the inversion and the
+budgets of the scan ports are given in `Celery-HSUM block specification
+<plan.rst>`__ (section Scan). The netlist carries the stitched chains.
 
 Hand-off views
 ==============

@@ -312,8 +312,8 @@ last output bin.
 
 The block keeps up to 128 reads (beats) outstanding. It sets no limit of
 its own on write bursts waiting for their B response, but at its highest
-plane rate (one beat in 16 cycles) and 220 cycles of write latency about 14
-are outstanding. W beats may be presented before their AW is accepted,
+plane rate (one beat in 32 cycles at LANES 4) and 220 cycles of write
+latency about 7 are outstanding. W beats may be presented before their AW is accepted,
 as AXI4 allows. The W beats of the bursts follow AW order, and ``wvalid``
 may fall between the beats of a burst. An AW is presented only once all the
 data of its burst is in the block, so W never waits for data from memory.
@@ -483,10 +483,11 @@ opcode's length, or when one of these range rules fails:
    * - HARM
      - S >= 1. f0 is a multiple of 16. Every B_h is a multiple of 32
 
-TEMPLATE, THRESH and SCALE have no range rule beyond their length. Reserved
-and unlisted bits are never checked. The payload of a bad packet is skipped
-by the packet's own length field (0 to 255 words), and a bad-packet record is
-emitted in its place in stream order.
+LANES is 4 in this block, so the two rules on LANES always hold once the
+others do. TEMPLATE, THRESH and SCALE have no range rule beyond their
+length. Reserved and unlisted bits are never checked. The payload of a bad
+packet is skipped by the packet's own length field (0 to 255 words), and a
+bad-packet record is emitted in its place in stream order.
 
 Candidate-stream records
 ========================
@@ -663,10 +664,11 @@ Errors
 
 On the first SLVERR or DECERR of a job, on R or on B, the job aborts:
 
-* No new AR or AW is issued for the job. Reads already queued inside the
-  block still go out, so at most 4 ARs are accepted after the edge that
-  takes the first error response (the AR pin register, the two-entry read
-  request queue and the sequencer's request register).
+* The block requests no new read or write for the job. Reads already queued
+  inside the block still go out, one from the AR pin register, one from
+  the sequencer's request register and two from the read request queue. At
+  most 4 ARs are therefore accepted after the edge that takes the job's
+  first error response.
 * ``rready`` stays high and the job's remaining read beats are discarded.
 * Later candidates of the job are suppressed. Records already taken into the
   candidate FIFO still come out.
@@ -683,8 +685,13 @@ Resets
 ======
 
 Both resets are active low, must last at least 16 ``ctl_clk`` cycles (40
-ns), and need both clocks running. In ``shift`` mode the reset
-synchronizers are bypassed.
+ns), and need both clocks running. Each domain sees the other domain's reset
+through two plain flops in its own clock, on assertion and on release. Every
+port output therefore changes only at an edge of its own clock, whichever
+reset is applied. ``cmd_ready``, ``cand_valid`` and ``cand_data`` change at
+``ctl_clk`` edges, and the AXI outputs at ``core_clk`` edges. With
+``test_mode`` at 1 the synchronizers are bypassed and both resets act
+straight from their pins.
 
 .. list-table::
    :header-rows: 1
@@ -695,9 +702,12 @@ synchronizers are bypassed.
      - ``ctl_rst_n`` alone
      - Both
    * - ``cmd_ready``, ``cand_valid``
-     - Low from at most 4 ``ctl_clk`` edges after the fall
+     - Low from the fourth ``ctl_clk`` edge after the fall at the latest
+       (two synchronizer flops and the port flop, plus one edge when the
+       first flop resolves late)
      - Low from the first ``ctl_clk`` edge after the fall
-     - Low from the first ``ctl_clk`` edge after the fall
+     - Low from the first ``ctl_clk`` edge after ``ctl_rst_n`` falls, or
+       earlier as for ``core_rst_n``
    * - Command words
      - Words taken before ``cmd_ready`` fell, and not yet acted on, are
        discarded

@@ -15,8 +15,10 @@ drives it with packets on the command stream.
 The block is one flat level, ``celery_hsum``, in ASAP7. It runs at 1.0 GHz at
 SS, 0.63 V and 100 C. The ports, the packet and record fields, and the outcome
 wherever two requests meet are specified in `Celery-HSUM interface
-<interface.rst>`__. Figures marked as estimates are planning figures, to be
-replaced by measured ones from the runs.
+<interface.rst>`__. A measured figure names the run that gave it (run R01 is
+the trial synthesis, run R02 the first pass through placement, and bench
+runs are those of the testbench). Figures marked as estimates are still
+planning figures.
 
 Function
 ========
@@ -42,8 +44,11 @@ Units
 =====
 
 Every unit runs on ``core_clk`` except the ``ctl_clk`` halves of the two
-stream FIFOs. The cell counts are planning estimates for ASAP7 and will be
-set from the first synthesis.
+stream FIFOs. The cell counts are those of the synthesis at LANES 4 (run
+R01). Synthesis keeps the larger units as modules. The smaller ones
+(``tile_buffer``, ``template_taps``, reset control and the wrappers) and
+strip banks 1 to 6 are flattened into the top level, so their cells are
+counted there.
 
 .. list-table::
    :header-rows: 1
@@ -51,52 +56,68 @@ set from the first synthesis.
 
    * - Unit
      - Job
-     - Cells (estimate)
+     - Cells (run R01)
    * - ``axi_master``
      - AR, AW and W pin registers, R and B capture, read tag FIFO, credits
        and ``rready``, transport register, B counting, error capture
-     - 4,000
+     - 6,959
    * - ``cmd_fifo``, ``cand_fifo``
-     - Asynchronous FIFOs of 8 words of 64 bits, Gray-coded pointers
-     - 1,800
+     - Asynchronous FIFOs of 8 words of 64 bits, Gray-coded pointers, on
+       one ``async_fifo`` core
+     - 1,674 each
    * - ``cmd_parser``
      - Packet decode, template writes, thresholds, scale, job queue of two
-     - 2,000
+     - 2,925
    * - ``sequencer``
      - Job order, tile ping-pong, tile and strip read scheduling, done and
        error records
-     - 3,000
+     - 8,467
+   * - ``corr_control``
+     - Trial, group and tap loop, tile and template read addresses, freeze
+     - 745
    * - ``tile_buffer``
      - Four spectrum SRAMs, tile staging register, window reads
-     - 800
-   * - ``bin_window``, ``template_taps``
-     - Bin window with shadow preload, tap register, copies per lane
-     - 1,500
+     - In the top level
+   * - ``bin_window``
+     - Bin window with shadow preload, copies per lane
+     - 1,872
+   * - ``template_taps``
+     - Template SRAM, tap register, copies per lane
+     - In the top level
    * - ``corr_lane`` (LANES)
      - Complex 16-bit by 8-bit multiply-accumulate, 32-bit accumulators
-     - 3,500 each, 21,000 at LANES 6
+     - 4,737 each, 18,948 for 4
    * - ``power_unit``
      - Squares and sums lane results, shifts by the scale, saturates
-     - 6,000
+     - 11,646
    * - ``plane_packer``
      - Beat assembly, buffer of four beats, write bursts, freeze request
-     - 2,000
+     - 5,733
    * - ``strip_bank`` (8)
      - Staging registers, strided reader, SRAM wrapper
-     - 800 each for banks 1 to 6, 1,400 each for banks 7 and 8
+     - 1,865 for bank 7 and 1,768 for bank 8. Banks 1 to 6 in the top level
    * - ``harmonic_sum``
      - Adder tree, four comparators, candidate records
-     - 1,500
-   * - wrappers
-     - ``sram_256x64``, ``sram_256x128``, ``clock_gate``, ``sync_2ff``,
-       ``reset_sync``, reset control
-     - 300
+     - 1,579
+   * - Top level
+     - Glue, the flattened units above and strip banks 1 to 6
+     - 8,322
    * - Total
      -
-     - 51,500 at LANES 6 (44,500 at 4, 58,500 at 8)
+     - 74,190, counting each of the 13 SRAMs as one cell
 
-``LANES`` is 6. Any value from 4 to 8 works, and the area and throughput
-figures below are given for 4 and 8 as well.
+``LANES`` (``celery_pkg::LANES``) is 4, set from the trial synthesis. At
+LANES 6 the block came to 87,752 cells (run R01), so each lane costs about
+6,800 cells with its share of the window, the power unit and the top level.
+Even at LANES 4, the smallest value of the accepted range of 4 to 8, the
+block stays above the customer's figure of about 50,000 cells, so 4 is the
+value that comes nearest to it. The planned size in the sign-off limits is
+100,000 cells. At LANES 4 the array yields 4 plane points every K cycles, 4
+per 64 cycles at full template length.
+
+The power unit came out at about twice the planned 6,000 cells, because its
+two 32-bit squares are split into six 16 x 16 partial products to fit four
+pipeline stages at 1 GHz.
 
 The riskiest part is the harmonic refill and strided read path (the strip
 read scheduler in ``sequencer``, ``strip_bank`` and ``harmonic_sum``),
@@ -400,22 +421,28 @@ the ASAP7 scan flops have no reset pin. Both clocks must therefore run while
 either reset is asserted. ``core_rst_n`` is also the AXI ARESETn of the
 memory system.
 
-Each domain also sees the other domain's reset level through a synchronizer
-in its own clock. The stream ports close from ``ctl_clk`` flops.
+Each domain also sees the other domain's reset through two plain flops
+(``sync_2ff``) in its own clock, on assertion as well as on release. An
+asynchronously asserting synchronizer is not used there, because it would
+let a flop of the running domain change between that domain's own edges.
+``cmd_ready`` and ``cand_valid`` therefore change only at ``ctl_clk`` edges,
+and the AXI outputs only at ``core_clk`` edges, whichever reset is applied.
 ``cmd_ready`` and ``cand_valid`` are plain ``ctl_clk`` flops with no gate
 after them. They fall at the first ``ctl_clk`` edge at which the ``ctl_clk``
-domain sees either reset, which is the next edge for ``ctl_rst_n`` and at
-most four edges after ``core_rst_n`` falls.
+domain sees either reset. For ``ctl_rst_n`` that is the next edge. For
+``core_rst_n`` it is at most four edges after the fall, since the reset
+passes the two synchronizer flops and then the port flop, and the first
+synchronizer flop may take one edge more to resolve.
 
 The core halves of both FIFOs, the parser and the job queue form the stream
-logic of the ``core_clk`` side. After a ``core_rst_n``, the ``ctl_clk`` side
-reports the ports closed through a synchronizer, and only then is the stream
-logic reset. After a ``ctl_rst_n``, the stream logic is reset as soon as the
-``core_clk`` side sees that reset, because the ``ctl_clk`` halves of both
-FIFOs are then in reset already and take no word. In both cases no port
-accepts a transfer while the logic behind it is in reset. Command words
-accepted between ``core_rst_n`` falling and ``cmd_ready`` falling are
-discarded with the FIFO contents.
+logic of the ``core_clk`` side. After a ``core_rst_n``, the stream logic is
+reset only once the ``core_clk`` side sees the closed ports, which the
+``ctl_clk`` side reports through two flops. After a ``ctl_rst_n``, the
+stream logic is reset as soon as the ``core_clk`` side sees that reset,
+because the ``ctl_clk`` halves of both FIFOs are then in reset already and
+take no word. In both cases no port accepts a transfer while the logic
+behind it is in reset. Command words accepted between ``core_rst_n`` falling
+and ``cmd_ready`` falling are discarded with the FIFO contents.
 
 A ``core_rst_n`` alone resets the whole ``core_clk`` domain, including the
 AXI master and the sequencer, and empties both FIFOs. The running job and the
@@ -470,14 +497,16 @@ handshakes that a reset must clear while it is asserted. The worst case is
      - 21.5 ns
 
 The chain ends after about 9 ``ctl_clk`` cycles, so 16 cycles leave about 7
-cycles (18.5 ns) of margin. The same chain for ``ctl_rst_n`` alone ends after
-about 12 ns, because both sides see that reset at once. The length also lets
-the abort of a running job reach the ``ctl_clk`` side before the reset ends,
-so the ports stay closed through the drain. Every
-other register resets at the first edge of its clock, and no ``core_clk``
-pipeline needs more than one edge, since every state bit has a reset. In
-``shift`` mode the reset synchronizers are bypassed and the length does not
-apply.
+cycles (18.5 ns) of margin. The same chain for ``ctl_rst_n`` alone ends
+after about 12 ns, because the ports close at the next ``ctl_clk`` edge and
+the stream logic does not wait for them. The length also lets the abort of a
+running job reach the ``ctl_clk`` side before the reset ends, so the ports
+stay closed through the drain. Every other register resets at the first edge
+of its clock, and no ``core_clk`` pipeline needs more than one edge, since
+every state bit has a reset. With ``test_mode`` at 1 every reset
+synchronizer, including the two flops that carry each reset into the other
+domain, is bypassed, both resets act straight from their pins, and the
+length does not apply.
 
 After the resets end, ``cmd_ready`` rises within 16 ``ctl_clk`` cycles of
 the later of the two releases, or, after a ``ctl_rst_n`` that aborted a job,
@@ -532,12 +561,38 @@ covers it has passed two synchronizer flops. Every stream output
 Scan
 ----
 
-The block is full scan with 16 chains whose lengths are within 10% of each
-other. There are about 9,000 flops (estimate), so a chain holds about 560.
-A lockup latch is placed where a chain changes clock domain. In ``shift``,
-``test_mode`` and ``scan_en`` are 1, every clock gate is open, the reset
-synchronizers are bypassed, and both clock ports run at 100 MHz from one
-tester clock in phase. The SRAMs are not in the chains.
+The block is full scan. After floorplanning every flop without an
+asynchronous reset is swapped for its scan twin (SDFH of the same drive and
+Vt flavour), and after global placement the chains are stitched by location
+(run R02).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Run R02
+   * - Scan flops
+     - 12,406
+   * - Chains
+     - 16, of 775 to 776 flops
+   * - ``ctl_clk`` flops
+     - 615, at the start of chain 15, followed by one lockup latch (DLLx1)
+       and the chain's ``core_clk`` flops
+   * - Not in the chains
+     - The 13 SRAMs and the 4 asynchronous-reset flops of the two reset
+       synchronizers
+
+SDFH has only a QN output, so a chain inverts at every flop, and the
+patterns must allow for that. No chain ends on the first stage of a
+synchronizer, because that flop must feed only its own second stage. In
+``shift``, ``test_mode`` and ``scan_en`` are 1, every clock gate is open,
+the reset synchronizers are bypassed, and both clock ports run at 100 MHz
+from one tester clock in phase.
+
+The scan ports are constrained in both modes. In ``func`` they are idle and
+carry a budget of 0.5 ns. In ``shift`` every port, scan or not, is given 2
+ns of the 10 ns period.
 
 Timing across levels
 --------------------
@@ -548,10 +603,11 @@ and no IR-drop budget to share between levels.
 Floorplan
 =========
 
-The core is a 3:2 rectangle, about 218 x 145 um at LANES 6 (estimate, see
-`Cells, area and outline`_). The AXI port lies along the long north edge,
-facing the NoC. The streams, ``ctl_clk``, the resets and the test ports lie on
-the west edge.
+The die is 240.04 x 161.475 um, and the core inside a margin of 2.16 um is
+235.71 x 157.14 um, 582 rows of 4,365 sites (run R02, derived in `Cells,
+area and outline`_). The AXI port lies along the long north edge, facing the
+NoC. The streams, ``ctl_clk``, the resets and the test ports lie on the west
+edge.
 
 ::
 
@@ -559,65 +615,78 @@ the west edge.
    +-----------------------------------------------------------------------+
    | AXI band: port registers, R capture, ready fan-out, AR/AW/W launch    |
    +-----+----+----+-------------------------------------------------------+
-   |     | S0 | S3 | bin window, template taps, lanes, power unit, packer  |
+   |     | S2 | T  | bin window, template taps, lanes, power unit, packer  |
    | ctl |    |    | sequencer, parser, transport register                 |
-   | band| S1 | T  |-------------------------------------------------------|
+   | band| S1 |    |-------------------------------------------------------|
    | cmd |    |    | staging, strided readers, harmonic adder tree         |
-   | cand| S2 |    | [H1|H2]    [H3|H4]    [H5|H6]    [H7|H8]   south edge |
+   | cand| S0 | S3 | [H1|H2]    [H3|H4]    [H5|H6]    [H7|H8]   south edge |
    +-----+----+----+-------------------------------------------------------+
 
-The spectrum and template SRAMs stand in two columns of 126 um at the
-south-west, beside the window and the lanes that read them. One column holds S0,
-S1 and S2, the other S3 and the template SRAM T. The eight strip banks stand
-along the south edge in facing pairs (one of each pair mirrored), so the two
-banks of a pair share one pin channel, with the harmonic logic right above
-them. The macros keep R0 or MY orientation because their pins are on M4 at
-their left edge and must face sideways into a channel. They sit flush with the
-core edge or with each other, so that no thin rows are left. The lanes are
-kept as modules in synthesis and placed as a group between the window and the
-power unit. The transport register sits about halfway between the R pins and
-the strip banks.
+A band of 12 um on the west edge is left to the ``ctl_clk`` halves of the
+FIFOs and the stream ports. The spectrum and template SRAMs stand in two
+columns of 126 um, flush with the south edge just east of that band, beside
+the window and the lanes that read them. The west column holds S0, S1 and S2
+from the south, mirrored (MY), and the east column holds S3 and the template
+SRAM T, unmirrored (R0), so both columns face their pins into one channel.
+The eight strip banks stand flush along the south edge in facing pairs, the
+west bank of each pair MY and the east one R0, so the two banks of a pair
+share one pin channel, with the harmonic logic right above them. The backs
+of neighbouring pairs abut, so no thin rows are left. The macros keep R0 or
+MY because their pins are on M4 at their left edge and must face sideways
+into a channel.
+
+The five pin channels (one between the columns and one in each strip pair)
+are 11.30 um wide and covered by soft blockages, which keep the global
+placer out so that the SRAM pins stay reachable, while repair and hold
+buffers may still be legalized there. Every SRAM has a keep-out of 1.08 um
+on each side. No placement regions are used for the logic.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
-   * - Dimension (LANES 6, estimate)
+   * - Dimension (run R02)
      - Use
-   * - 145 um height
-     - 126 um of macro column and about 19 um for the AXI band
-   * - 218 um width
-     - 167 um for ten macro widths (2 columns and 8 strip banks at 16.72 um),
-       about 51 um for the ``ctl_clk`` band (about 11 um) and five pin
-       channels of about 8 um
+   * - 157.14 um core height
+     - 126 um of macro column and 31.14 um for the AXI band
+   * - 235.71 um core width
+     - 12 um for the ``ctl_clk`` band, 167.2 um for ten macro widths (2
+       columns and 8 strip banks at 16.72 um), and five pin channels of
+       11.30 um
    * - North edge, 707 pins
-     - About one pin per 0.31 um on M5 and M7
+     - AR, AW and B in the west part, R around ``core_clk`` at the centre,
+       W in the east part, on M5 and M7. About one pin per 0.34 um on
+       average, and one per 0.23 um in the W group
    * - West edge, 169 pins
-     - About one pin per 0.86 um on M4 and M6
+     - Command stream to the north, then ``ctl_clk`` and the resets, the
+       candidate stream, and the test ports to the south, on M4 and M6.
+       About one pin per 0.96 um
 
-Signals route on M1 to M7, with M1 used inside cells. M8 and M9 carry power
-only, and the M9 straps are the block's supply pins. The exact coordinates
-come from the floorplan script, which derives them from the die size and the
-macro list.
+Signals route on M2 to M7, and M1 is used inside cells. M8 and M9 carry
+power only, and the M9 straps are the block's supply pins. The floorplan
+script finds the SRAMs by name and derives every coordinate from the core
+and the macro sizes.
 
 Power grid
 ==========
 
 The grid has M1/M2 rails along every row, M5 and M6 straps across the whole
-core (over the macros too, where the M5 straps reach the macros' M4 supply
-stripes), and a mesh of VDD/VSS strap pairs on M8 and M9. The feed points
-are the chip's bump sites over the block, not every top strap. Until the
-chip's bump map is fixed we assume power bumps on a 50 um square pitch, with
-VDD and VSS in a checkerboard, starting 25 um in from the core origin. That
-puts 12 sites over the block, 6 on each net, each feeding the nearest M9 strap
-of its own net.
+core (over the SRAMs too, where the M5 straps reach the SRAMs' M4 supply
+stripes), M7 risers, and a mesh of VDD/VSS strap pairs on M8 and M9. The
+block's supply pins are on M9. The feed points are the chip's bump sites
+over the block, not every top strap. Until the chip's bump map is fixed we
+assume power bumps on a 50 um square pitch, with VDD and VSS in a
+checkerboard, starting 25 um in from the core origin. On the core of 235.71
+x 157.14 um that puts 15 sites over the block (5 by 3), 8 on one net and 7 on
+the other, each feeding the nearest M9 strap of its own net.
 
 The block draws about 81 mW at TT (estimate), 40 mW of logic and 41 mW of
-SRAMs (3 mW for each 256x64 and 5 mW for the 256x128), or about 2.6 W/mm2 and
-116 mA on each net. The static drop limit is 3% on each rail. We size the grid
-for 3% of 0.63 V (18.9 mV) rather than of the typical supply (21 mV), so that
-it holds at the slow corner too. The planned split of the 18.9 mV is shown
-below, and the IR-drop run replaces it.
+SRAMs (3 mW for each 256x64 and 5 mW for the 256x128), or about 2.2 W/mm2
+and 116 mA on each net. The logic figure was made for the planned 50,000
+cells, and the power run will replace it. The static drop limit is 3% on
+each rail. We size the grid for 3% of 0.63 V (18.9 mV) rather than of the
+typical supply (21 mV), so that it holds at the slow corner too. The planned
+split of the 18.9 mV is shown below, and the IR-drop run replaces it.
 
 .. list-table::
    :header-rows: 1
@@ -627,7 +696,7 @@ below, and the IR-drop run replaces it.
      - Share (estimate)
    * - Bump sites through the M8/M9 mesh
      - 6 mV
-   * - M8 down to the M5/M6 straps
+   * - M8 through the M7 risers down to the M5/M6 straps
      - 6 mV
    * - M5/M6 straps down to the M1/M2 rails
      - 5 mV
@@ -640,40 +709,26 @@ Sizes and margins
 Cells, area and outline
 -----------------------
 
-The macros cover 9,831 um2 (twelve 256x64 of 16.72 x 42 um and one 256x128
-of 16.72 x 84 um). For the cells we take an ASAP7 scan flop at 0.36 um2
-(SDFHx1, 1.35 x 0.27 um) and the other cells at 0.085 um2 on average. At
-LANES 6 that is about 9,000 flops and 42,500 other cells, or 6,893 um2. The
-first synthesis replaces both figures.
+The synthesis at LANES 4 (run R01) gives 74,190 cells and 19,459.6 um2. The
+SRAMs count 9,631.6 um2 of that at their Liberty area (12 x 687.971 and 1 x
+1,375.941), which leaves 9,828 um2 of standard cells, 3,637.8 um2 of them
+sequential. The floorplan counts the SRAMs at their outlines instead, 9,831
+um2 (twelve of 16.72 x 42 um and one of 16.72 x 84 um). After the flow drops
+140 unused instances it counts 19,634 um2 in all (run R02).
 
-.. list-table::
-   :header-rows: 1
+At the 53% starting utilization that calls for 37,045 um2 of core. At 3:2,
+rounded to whole rows of 0.27 um and sites of 0.054 um, the core is 582 rows
+of 4,365 sites, 235.71 x 157.14 um or 37,039 um2, for a starting
+utilization of 53.0% (run R02). The die adds a margin of 2.16 um on each
+side.
 
-   * - LANES
-     - Cells (estimate)
-     - Cell area (um2)
-     - Core at 53% (um2)
-     - Core outline (um)
-   * - 4
-     - 44,500
-     - 6,102
-     - 30,064
-     - 212 x 142
-   * - 6
-     - 51,500
-     - 6,893
-     - 31,555
-     - 218 x 145
-   * - 8
-     - 58,500
-     - 7,684
-     - 33,047
-     - 223 x 148
-
-Utilization is the synthesized cell area plus the macros over the core, as
-the flow's core utilization counts it. The cells then fill about a third of
-the area left beside the macros. The outline is fixed at RTL freeze from the
-first synthesis.
+Utilization is the cell area plus the SRAM outlines over the core, as the
+flow counts it. The standard cells start out filling about a third of the
+area beside the SRAMs, and 56.0% of the core is used after placement (run
+R02). Our planning estimate was 51,500 cells and 9,000 flops at LANES 6.
+Synthesis gave 87,752 cells at LANES 6 (run R01), and the block has 12,406
+flops at LANES 4 (run R02). The outline follows from the synthesis at LANES
+4 and is fixed at RTL freeze.
 
 R-channel load
 --------------
@@ -761,9 +816,10 @@ credit to reach ``rready``, so the single tile credit gives one beat every 6
 cycles. A full tile of 128 beats fills in about 770 cycles after the first
 beat arrives. A tile computes for N/LANES * K * Z cycles, and the ping-pong
 keeps the lanes busy whenever that exceeds the latency plus 6 cycles a beat.
-The tightest full-size case is LANES 8, K 8, N 1,008 and one trial, which
-computes for 1,008 cycles against about 970 cycles to fill the next tile at
-200 cycles of latency. Much smaller tiles are bound by the memory latency
+At LANES 4 the tightest full-size case is K 8, N 1,008 and one trial,
+which computes for 2,016 cycles against about 970 cycles to fill the next
+tile at 200 cycles of latency. At LANES 8 the same case would compute for
+only 1,008 cycles, which still covers the fill. Much smaller tiles are bound by the memory latency
 instead, and the lanes then wait between tiles.
 
 Packer buffer and freeze threshold
@@ -780,28 +836,29 @@ power pipeline, therefore always have room, and the freeze only stops the
 next park.
 A burst is presented only when all its beats are in the buffer, and four
 beats (64 points) fit within the 79, so the burst that ends a freeze can
-always be completed. At the highest plane rate (LANES 8, K 8) one point is
-made every cycle and one beat every 16 cycles, so the W channel is at most
-1/16 busy.
+always be completed. At the highest plane rate at LANES 4 (K 8) one point
+is made every other cycle and one beat every 32 cycles, so the W channel is
+at most 1/32 busy.
 
 Throughput
 ----------
 
-The correlator makes LANES points every K cycles, 6 every 64 cycles at LANES
-6 and full template length. The workload's correlation job (K 64, N 960, T
-2, Z of 2 or more) has an ideal time of Z * T * N * K / LANES cycles, 40,960
-at Z 2. About 1,200 cycles are added, for the first tile fill (latency
-plus 128 beats at 6 cycles) and the last bursts and their B responses. The
-efficiency is then 97% at Z 2 and 98.6% at Z 4 (estimates).
+The correlator makes LANES points every K cycles, 4 every 64 cycles at LANES
+4 and full template length. The workload's correlation job (K 64, N 960, T
+2, Z 2) makes 3,840 points, with an ideal time of Z * T * N * K / LANES =
+61,440 cycles. The bench run ``workload`` measured 62,465 cycles from the
+command to the done record, so 1,025 cycles go to the first tile fill
+(latency plus 128 beats at 6 cycles) and the last bursts and their B
+responses. The correlator efficiency is 98.3%, against a goal of 95%.
 
 The harmonic job evaluates one fundamental every four cycles. The workload's
-job (F 2,048) has an ideal time of 8,192 cycles. Evaluation starts about 15
-cycles after the first beat, and the first beat comes about 210 cycles after
-the AR, so about 280 cycles are added with the packet, the crossings and the
-last records. The efficiency is then about 96.7% (estimate). If evaluation
-waited for a whole segment to load first, about 230 more cycles would be
-added and the efficiency would fall to about 94%, so the readiness is judged
-beat by beat.
+job (F 2,048) has an ideal time of 8,192 cycles and took 8,432 in the same
+run, so 240 cycles go to the packet, the first read latency, the crossings
+and the last records. The harmonic efficiency is 97.2%, against a goal of
+95%, with two staging registers on banks 7 and 8. If evaluation waited for a
+whole segment to load first, about 230 more cycles would be added and the
+efficiency would fall to about 94%, so the readiness is judged beat by
+beat.
 
 Port budgets
 ------------
@@ -840,8 +897,11 @@ in both directions, which leaves 350 ps on our side.
 The ready inputs are the one exception to registering every input at its
 pin. ``m_axi_arready``, ``m_axi_awready`` and ``m_axi_wready`` drive the load
 enables of their own channel's output registers in the same cycle, because a
-pin register would let a request be accepted twice. The W registers and
-their clock gates are placed around the ``wready`` pin for that reason. There
+pin register would let a request be accepted twice. Those load enables are
+all that a ready input reaches within the cycle. State that counts the
+handshakes, such as the outstanding-write counter, takes them a cycle later.
+The W registers and their clock gates are placed around the ``wready`` pin
+for the same reason. There
 is no path from an input to an output.
 
 The capture register must stay within a few um of its pins, so it cannot
@@ -885,41 +945,67 @@ Stage setup margins
 -------------------
 
 Each stage of the flow has a setup margin, which is the most slack that the
-next stage may lose, and each stage ends with at least the sum of its own
-and the later margins. The margins are planning figures, given for
-``core_clk`` and scaled by period for ``ctl_clk``, and the first full run
-confirms them.
+next stage may lose. The flow repairs setup to that margin at the end of each
+stage, so the final database meets timing when every stage keeps its loss
+within the margin before it. The margins are given for ``core_clk`` and are
+the flow's settings. Hold is repaired to a margin of 10 ps at every stage
+that repairs hold.
 
 .. list-table::
    :header-rows: 1
+   :widths: 16 16 34 34
 
    * - Stage
-     - Margin (loss to the next stage)
-     - Required WNS at the end of the stage
+     - Setup margin
+     - How the flow applies it
      - What the next stage adds
    * - Synthesis
      - 100 ps (10%)
-     - 200 ps
+     - Mapping for a 900 ps period
      - Wires, fan-out buffering, scan multiplexers
    * - Placement
      - 50 ps (5%)
-     - 100 ps
+     - Setup repair after resizing
      - Clock skew, clock-gate and SRAM clock arrival
    * - Clock tree
      - 30 ps (3%)
-     - 50 ps
+     - Setup repair after CTS
      - Detours around the macros, congestion
    * - Global route
      - 20 ps (2%)
-     - 20 ps
+     - Setup repair after global routing
      - Extracted parasitics in place of estimates
-   * - Final
-     -
-     - 0 ps
-     -
 
 The 20 ps of the global route stage is the RC correlation target of the
-Celery-HSUM requirements (section Targets).
+Celery-HSUM requirements (section Targets). The losses are measured on the
+final database, and no full run has reached it yet.
+
+Placed timing
+-------------
+
+Run R02 took the block through placement, with scan flops, stitched chains
+and clock gates in, and timed it at SS with estimated parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Run R02
+   * - ``core_clk`` WNS, TNS
+     - -23.1 ps, -64.1 ps, 4 failing endpoints
+   * - ``ctl_clk`` WNS
+     - +372.4 ps
+   * - Vt split of the cells
+     - RVT 71.9%, LVT 9.0%, SLVT 19.1%
+
+The four failing endpoints were the 12-bit outstanding-write counter of
+``axi_master``, which took ``m_axi_awready`` straight from the pin. That
+broke the budget of the ready inputs (see `Port budgets`_), which only
+covers the load enables of the channel's own pin registers. The counter now
+takes each AW load a cycle later, so ``m_axi_awready`` reaches only the AW
+pin registers' load enables. The placed figures with that fix wait for the
+next run.
 
 Lane accumulate
 ---------------
@@ -932,15 +1018,17 @@ Flow
 ====
 
 The flow is OpenROAD-flow-scripts with our own hooks. The technology set-up
-is generated at build time from the installed kit (LEF, Liberty for SS, TT and
-FF, tracks and sites), and it only removes or tightens. It holds the cell
-lists (dont-use, clock buffers and inverters, hold buffers, tie, tap and fill)
-and per-layer R and C for pre-route estimates, fitted to OpenRCX extraction of
-this block's routed database. Synthesis keeps the lanes as modules and uses
-RVT first, then LVT and SLVT, with SLVT at most 35% of the cells. The hooks do
-the floorplan and macro placement, pins, power grid, scan insertion and
-stitching, clock tree, repair and ECO. These set-up files, cell lists, RC
-table and stage margins become the flow's defaults for the next blocks.
+is generated at build time from the installed kit (LEF, Liberty for SS, TT
+and FF, tracks and sites), and it only removes or tightens. It holds the
+cell lists (dont-use, clock buffers and inverters, hold buffers, tie, tap
+and fill) and per-layer R and C for pre-route estimates, fitted to OpenRCX
+extraction of this block's routed database. Synthesis is hierarchical and
+keeps the larger units as modules (see `Units`_). It uses RVT first, then
+LVT and SLVT, with SLVT at most 35% of the cells (see `Placed timing`_ for
+the split after placement). The hooks do the floorplan and macro placement,
+pins, power grid, scan swap and stitching, clock tree, repair and ECO. These
+set-up files, cell lists, RC table and stage margins become the flow's
+defaults for the next blocks.
 
 Targets
 =======
@@ -996,4 +1084,6 @@ stream with the model. Its runs and what each one covers are listed in `Design
 review <design_review.rst>`__. The workload run prints the FIGURE lines
 ``plane_points``, ``plane_cycles``, ``lanes``, ``taps``, ``fundamentals`` and
 ``harmonic_cycles``, where the cycle counts run in ``core_clk`` cycles from
-the job's command being accepted to its done record.
+the job's command being accepted to its done record. The figures it gave are
+in `Throughput`_. The coverage and mutant results, and the weaknesses that
+the bench leaves, are given in `Design review <design_review.rst>`__.

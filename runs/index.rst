@@ -25,7 +25,7 @@ record of each run that decided something is beside this table.
      - not timed
      - none
      - not run
-     - 11,373 at LANES 6, 9,828 at LANES 4
+     - 11,377 at LANES 6, 9,828 at LANES 4
    * - `R02 <r02-first-placement.rst>`__
      - ``9804600`` with the ``axi_master`` of ``07c0c7e``
      - detailed placement

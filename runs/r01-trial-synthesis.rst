@@ -10,8 +10,8 @@ Yosys reported, from ``synth_stat.txt``::
    Chip area for top module '\celery_hsum': 21008.877300
      of which used for sequential elements: 3877.521840 (18.46%)
 
-The macros account for 9,636 um2 of that (12 x 687.971 and 1 x 1,380), so
-the standard cells come to about 11,373 um2. The largest modules were:
+The macros account for 9,631.6 um2 of that (12 x 687.971 and 1 x 1,375.941),
+so the standard cells come to about 11,377 um2. The largest modules were:
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +52,7 @@ regenerated. The synthesis at LANES 4 gave::
    Chip area for top module '\celery_hsum': 19459.635660
      of which used for sequential elements: 3637.768320 (18.69%)
 
-That is 9,824 um2 of standard cells. SLVT cells are 16,748 of the 74,190
+That is 9,828 um2 of standard cells. SLVT cells are 16,748 of the 74,190
 (22.6%) at this point.
 
 The block stays above the customer's figure of about 50,000 cells. The
