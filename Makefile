@@ -1,5 +1,6 @@
 # celery_hsum implementation
 
+SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 export FLOW_HOME
@@ -21,8 +22,14 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/celery_hsum.func.sdc
 FLOORPLAN_HOOKS := flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_HOOKS := flow/pins.tcl flow/place_repair.tcl
+CTS_HOOKS := flow/clock_tree.tcl flow/cts_repair.tcl
+ROUTE_HOOKS := flow/route_layers.tcl
+FINAL_HOOKS := flow/final_rc.tcl
+ECO_RESULTS := $(FLOW_DIR)/results/asap7/celery_hsum/eco
+ECO = $(ORFS) FLOW_VARIANT=eco
+VIEWS := $(CURDIR)/build/views
 
-.PHONY: platform synth floorplan place ci-flow check-floorplan ci FORCE
+.PHONY: platform synth floorplan place cts grt route final eco signoff views ci-flow check-floorplan ci FORCE
 FORCE:
 
 # Stamps hold a hash of each stage's inputs and change only when the content does
@@ -40,6 +47,21 @@ $(STAMPS)/global_place.hash: $(RESULTS)/2_floorplan.odb FORCE
 
 $(STAMPS)/place.hash: $(RESULTS)/3_3_place_gp.odb FORCE
 	@scripts/stamp.sh $@ $(STAMPS)/global_place.hash $(PLACE_HOOKS)
+
+$(STAMPS)/cts.hash: $(RESULTS)/3_place.odb FORCE
+	@scripts/stamp.sh $@ $(STAMPS)/place.hash $(CTS_HOOKS)
+
+$(STAMPS)/grt.hash: $(RESULTS)/4_cts.odb FORCE
+	@scripts/stamp.sh $@ $(STAMPS)/cts.hash $(ROUTE_HOOKS)
+
+$(STAMPS)/route.hash: $(RESULTS)/5_1_grt.odb FORCE
+	@scripts/stamp.sh $@ $(STAMPS)/grt.hash
+
+$(STAMPS)/final.hash: $(RESULTS)/5_route.odb FORCE
+	@scripts/stamp.sh $@ $(STAMPS)/route.hash $(FINAL_HOOKS)
+
+$(STAMPS)/eco.hash: $(RESULTS)/6_final.gds FORCE
+	@scripts/stamp.sh $@ $(STAMPS)/final.hash flow/eco.tcl
 
 # Technology set-up
 platform: $(PLATFORM_DIR)/GENERATED
@@ -76,6 +98,67 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.hash
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call RUN,flow/report_place.tcl,3_6_report_place)
 
+# Clock tree, with setup and hold repair against the built tree
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.hash
+	$(ORFS) do-4_1_cts do-4_cts
+	$(call RUN,flow/report_clock.tcl,4_2_report_cts) REPORT_STAGE=4_cts
+
+# Global route with repair, detailed route and fill
+grt: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.hash
+	$(ORFS) do-5_1_grt
+
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.hash
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final report and GDS
+final: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(STAMPS)/final.hash
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(call RUN,flow/report_clock.tcl,6_3_report_final) REPORT_STAGE=6_final
+
+# Scripted ECO on the routed database, streamed again as its own flow variant
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.hash
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_input.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_input.sdc
+	cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/6_eco_input.spef
+	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(ECO) do-6_final.sdc do-6_report do-gds
+	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/report_clock.tcl RUN_LOG_NAME_STEM=6_3_report_final REPORT_STAGE=6_final
+
+# Whole sign-off on the ECO database, then the project's own scan and reset checks
+signoff: $(ECO_RESULTS)/6_final.gds
+	signoff run signoff/celery_hsum.toml -j $(NUM_CORES) 2>&1 | tee build/signoff.log; \
+	  test $${PIPESTATUS[0]} -eq 0 && echo PASS > build/signoff.result || echo FAIL > build/signoff.result
+	scripts/scan_shift_check $(ECO_RESULTS)/6_final.odb $(FLOW_DIR)/reports/asap7/celery_hsum/base/3_scan_chains.rpt \
+	  2>&1 | tee build/scan_shift_check.log; \
+	  test $${PIPESTATUS[0]} -eq 0 && echo PASS > build/scan_shift_check.result || echo FAIL > build/scan_shift_check.result
+	scripts/reset_xcheck $(RESULTS)/1_2_yosys.v 2>&1 | tee build/reset_xcheck.log; \
+	  test $${PIPESTATUS[0]} -eq 0 && echo PASS > build/reset_xcheck.result || echo FAIL > build/reset_xcheck.result
+	@grep -H . build/signoff.result build/scan_shift_check.result build/reset_xcheck.result
+	@! grep -q FAIL build/signoff.result build/scan_shift_check.result build/reset_xcheck.result
+
+# Hand-off views: GDS, LEF, netlist, SPEF, SDC, and Liberty written one corner a session
+views: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(VIEWS)
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/celery_hsum.gds
+	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/celery_hsum.v
+	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/celery_hsum.spef
+	cp $(SDC) $(VIEWS)/celery_hsum.sdc
+	for corner in SS TT FF; do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) $(ECO) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+
 # Placed design against the floorplan targets
 CHECK_STAGE ?= 3_place
 export CHECK_STAGE
@@ -92,7 +175,7 @@ ci-flow: $(RESULTS)/3_3_place_gp.odb
 # placement with its checks, the early sign-off run and the floorplan and scan targets
 ci:
 	python3 -m pytest -q tests
-	signoff run signoff/celery_hsum.toml --only lock,design,bench,mutants -j $(NUM_CORES)
+	signoff run signoff/celery_hsum.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES)
 	$(MAKE) ci-flow
 	signoff run signoff/celery_hsum.toml --early $(RESULTS)/3_3_place_gp.odb -j $(NUM_CORES)
 	$(MAKE) check-floorplan CHECK_STAGE=3_3_place_gp

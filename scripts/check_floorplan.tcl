@@ -25,7 +25,8 @@ if {[info exists ::env(CHECK_STAGE)]} {
     set stage $::env(CHECK_STAGE)
 }
 read_db $results/$stage.odb
-puts "INFO database: $stage.odb"
+set legalized [expr {![string match 3_3_* $stage] && ![string match 3_1_* $stage] && ![string match 3_2_* $stage]}]
+puts "INFO database: $stage.odb, legalized $legalized"
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
@@ -85,15 +86,26 @@ foreach inst $macros {
     set bottom [expr {[$box yMin] - round($halo_y * $dbu)}]
     set right [expr {[$box xMax] + round($halo_x * $dbu)}]
     set top [expr {[$box yMax] + round($halo_y * $dbu)}]
-    set intruders {}
-    foreach other [$block getInsts] {
-        if {[[$other getMaster] isBlock]} continue
-        set other_box [$other getBBox]
-        if {[$other_box xMin] < $right && [$other_box xMax] > $left && [$other_box yMin] < $top && [$other_box yMax] > $bottom} {
-            lappend intruders [$other getName]
+    set rows_inside {}
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMin] < $right && [$row_box xMax] > $left && [$row_box yMin] < $top && [$row_box yMax] > $bottom} {
+            lappend rows_inside [$row getName]
         }
     }
-    result [expr {[llength $intruders] == 0}] keepout "$name: [llength $intruders] cells within $halo_x x $halo_y um [lrange $intruders 0 2]"
+    result [expr {[llength $rows_inside] == 0}] keepout_rows "$name: [llength $rows_inside] rows within $halo_x x $halo_y um [lrange $rows_inside 0 2]"
+    # Cells are legal only after detailed placement; before it the row keep-out above stands for them
+    if {$legalized} {
+        set intruders {}
+        foreach other [$block getInsts] {
+            if {[[$other getMaster] isBlock]} continue
+            set other_box [$other getBBox]
+            if {[$other_box xMin] < $right && [$other_box xMax] > $left && [$other_box yMin] < $top && [$other_box yMax] > $bottom} {
+                lappend intruders [$other getName]
+            }
+        }
+        result [expr {[llength $intruders] == 0}] keepout "$name: [llength $intruders] cells within $halo_x x $halo_y um [lrange $intruders 0 2]"
+    }
 }
 
 # Pin channels between facing SRAMs stay open to logic
