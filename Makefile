@@ -132,7 +132,8 @@ $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.hash
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_input.sdc
 	cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/6_eco_input.spef
 	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
-	$(ECO) do-6_final.sdc do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO) do-6_report do-gds
 	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/report_clock.tcl RUN_LOG_NAME_STEM=6_3_report_final REPORT_STAGE=6_final
 
 # Whole sign-off on the ECO database, then the project's own scan and reset checks
@@ -144,8 +145,31 @@ signoff: $(ECO_RESULTS)/6_final.gds
 	  test $${PIPESTATUS[0]} -eq 0 && echo PASS > build/scan_shift_check.result || echo FAIL > build/scan_shift_check.result
 	scripts/reset_xcheck $(RESULTS)/1_2_yosys.v 2>&1 | tee build/reset_xcheck.log; \
 	  test $${PIPESTATUS[0]} -eq 0 && echo PASS > build/reset_xcheck.result || echo FAIL > build/reset_xcheck.result
-	@grep -H . build/signoff.result build/scan_shift_check.result build/reset_xcheck.result
-	@! grep -q FAIL build/signoff.result build/scan_shift_check.result build/reset_xcheck.result
+	$(MAKE) -k metrics 2>&1 | tee build/metrics.log; \
+	  test $${PIPESTATUS[0]} -eq 0 && echo PASS > build/metrics.result || echo FAIL > build/metrics.result
+	@grep -H . build/signoff.result build/scan_shift_check.result build/reset_xcheck.result build/metrics.result
+	@! grep -q FAIL build/signoff.result build/scan_shift_check.result build/reset_xcheck.result build/metrics.result
+
+# Own checks of the targets that sign-off does not measure: SLVT share, stage margins and RC
+# correlation (the floorplan and scan targets are check-floorplan's)
+METRICS_DIR := $(CURDIR)/build/metrics
+METRICS_STAGE ?= 6_final
+CHECK = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2) LOG_DIR=$(METRICS_DIR)
+
+.PHONY: slvt-share stage-margins rc-table rc-correlation metrics
+slvt-share: $(RESULTS)/$(METRICS_STAGE).odb
+	$(call CHECK,scripts/slvt_share.tcl,slvt_share) METRICS_DB=$(RESULTS)/$(METRICS_STAGE).odb
+
+stage-margins: $(RESULTS)/6_final.odb
+	$(call CHECK,scripts/stage_margins.tcl,stage_margins)
+
+rc-table: $(RESULTS)/6_final.odb
+	$(call CHECK,scripts/fit_rc.py,fit_rc)
+
+rc-correlation: $(RESULTS)/6_final.odb flow/platform/rc_table.tcl
+	$(call CHECK,scripts/rc_correlation.tcl,rc_correlation)
+
+metrics: slvt-share stage-margins rc-correlation check-floorplan
 
 # Hand-off views: GDS, LEF, netlist, SPEF, SDC, and Liberty written one corner a session
 views: $(ECO_RESULTS)/6_final.gds
@@ -153,7 +177,7 @@ views: $(ECO_RESULTS)/6_final.gds
 	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/celery_hsum.gds
 	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/celery_hsum.v
 	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/celery_hsum.spef
-	cp $(SDC) $(VIEWS)/celery_hsum.sdc
+	cp constraints/celery_hsum.func.sdc constraints/celery_hsum.shift.sdc $(VIEWS)/
 	for corner in SS TT FF; do \
 	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) $(ECO) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
 	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \

@@ -60,3 +60,21 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 export SKIP_REPORT_METRICS ?= 0
+
+# Clock tree
+# Timing repair after the tree runs in our own hook, once the SDC has been read again with the
+# port budgets counted from the tree's mean arrival.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_repair.tcl
+export CELERY_SDC = $(SDC_FILE)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -buf_list BUFx12f_ASAP7_75t_$(PRIMARY_VT_TAG) -root_buf BUFx16f_ASAP7_75t_$(PRIMARY_VT_TAG)
+
+# Global and detailed routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_layers.tcl
+export DETAILED_ROUTE_END_ITERATION = 40
+
+# Final report
+# The platform gives M8 and M9 no resistance, which stops the grid analysis (PSM-0021).
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_rc.tcl

@@ -2,13 +2,15 @@ include = "signoff/celery_hsum.limits.toml"
 design = "design.json"
 patience = 4
 
+# The final database is the ECO variant's, which starts from the routed base variant
 [vars]
 final = "6_final"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/asap7/celery_hsum/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/celery_hsum/base/$final.odb"
-gds = "build/flow/results/asap7/celery_hsum/base/6_final.gds"
+odb = "build/flow/results/asap7/celery_hsum/$variant/$final.odb"
+gds = "build/flow/results/asap7/celery_hsum/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -50,3 +52,64 @@ reason = "flops become scan flops after the floorplan and the chains are stitche
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from the ctl_clk flops to core_clk flops"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arid", "m_axi_arsize", "m_axi_arburst", "m_axi_arlock", "m_axi_arcache", "m_axi_arprot", "m_axi_arqos",
+  "m_axi_awid", "m_axi_awsize", "m_axi_awburst", "m_axi_awlock", "m_axi_awcache", "m_axi_awprot", "m_axi_awqos",
+  "m_axi_wstrb", "m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]",
+  "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]"]
+reason = "fixed AXI attributes: one ID, 32-byte INCR beats with every strobe set, normal non-secure access; reads start on a beat and are at most 16 beats long"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rid", "m_axi_bid", "m_axi_rlast"]
+reason = "one ID with responses in order, so the IDs carry nothing, and the read tag FIFO counts the beats of each burst instead of reading rlast"
+
+# Clock-domain crossings, in functional mode
+[[crossing]]
+scheme = "synchroniser"
+from = ["candidates.fifo.read_gray", "candidates.fifo.read_pointer[3]", "candidates.fifo.write_gray",
+  "candidates.fifo.write_pointer[3]", "commands.fifo.read_gray", "commands.fifo.read_pointer[3]",
+  "commands.fifo.write_gray", "commands.fifo.write_pointer[3]", "resets.ctl_port_open", "resets.stream_running"]
+reason = "FIFO pointers cross in Gray code, one bit changing per update (synthesis merges the Gray MSB with the binary pointer's top bit); the ports-open and stream-running levels are held for many cycles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["commands.fifo.gen_entry[*].word"]
+to = ["parser.gen_entry[*].gen_word[*].word_value", "parser.header", "parser.payload_bad", "parser.t*",
+  "parser.template_high", "parser.template_low"]
+reason = "a command FIFO word is read in core_clk only after the synchronized write pointer shows it, and it stays unchanged until the read pointer has passed it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["candidates.fifo.gen_entry[*].word"]
+to = ["candidates.cand_data"]
+reason = "a candidate FIFO word is read in ctl_clk only after the synchronized write pointer shows it, and it stays unchanged until the read pointer has passed it"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ctl_rst_n"]
+to = ["resets.ctl_own_sync.meta", "resets.ctl_own_sync.stable", "resets.core_ctl_sync.meta"]
+reason = "ctl_rst_n asserts asynchronously and is released through the ctl_clk reset synchronizer; core_clk sees its level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["resets.core_own_sync.meta", "resets.core_own_sync.stable", "resets.ctl_core_sync.meta"]
+reason = "core_rst_n asserts asynchronously and is released through the core_clk reset synchronizer; ctl_clk sees its level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["jobs.ctl_abort_q", "jobs.state_q", "resets.core_ctl_sync.q"]
+to = ["resets.drain_busy_sync.meta"]
+reason = "drain-busy level, an OR of core_clk registers into a two-flop synchronizer; it only keeps the stream ports closed, so a glitch at most delays their reopening by a ctl_clk cycle"
+
+# Scan shift
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["scan_lockup_*"]
+reason = "lockup latch where a chain passes from ctl_clk flops to core_clk flops; in shift both clocks come from one tester clock in phase, and the latch holds the last ctl_clk bit for half a cycle"

@@ -1,0 +1,23 @@
+# Clock tree preparation, ahead of clock_tree_synthesis
+
+# Clock wires are estimated on M5, where the tree is routed, instead of the platform's average
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_net [[$block findBTerm core_clk] getNet]
+
+# SRAM clock pins
+# The tree builder gives macros a tree of their own, which clocks them well ahead of the
+# registers they talk to. Their clock pins come off now and join the register tree afterwards.
+set sram_count 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    if {$pin eq "NULL" || [$pin getNet] ne $core_net} {
+        error "clock_tree: [$inst getName] has no clk pin on core_clk"
+    }
+    $pin disconnect
+    incr sram_count
+}
+puts "clock_tree: $sram_count SRAM clock pins taken off core_clk"

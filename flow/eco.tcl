@@ -1,0 +1,181 @@
+# Last timing, hold and electrical repairs on the routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco_input.odb 6_eco_input.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Extracted parasitics at both corners
+# The final report extracts after writing its database, so its SPEF is read here instead of
+# extracting again, which would drop the router's patches from the database that we write.
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_input.spef
+}
+
+proc violations {} {
+    set setup [sta::worst_slack_cmd max]
+    set hold [sta::worst_slack_cmd min]
+    # The fanout count is left out: it crashes OpenSTA when no fanout limit is set
+    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, %d slew and capacitance violations" \
+        [expr {$setup * 1e12}] [expr {$hold * 1e12}] $electrical]
+    return [expr {$setup < 0 || $hold < 0 || $electrical > 0}]
+}
+
+# AXI port registers that the tree clocks early
+# Port budgets count from the mean arrival over all registers, and each register with a path to
+# or from an m_axi port must arrive within 30 ps of it. A register more than 20 ps early at the
+# slow corner gets a trim buffer in front of its clock pin, one for each leaf.
+source /opt/signoff/sdc.tcl
+set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+set arrivals {}
+dict for {pin corners} $latencies {
+    dict set arrivals $pin [expr {[dict get $corners slow] * 1e12}]
+}
+set reference [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+
+set port_registers {}
+foreach cell [concat [get_fanin -to [get_ports m_axi_* -filter "direction == output"] -startpoints_only -only_cells] \
+    [get_fanout -from [get_ports m_axi_* -filter "direction == input"] -endpoints_only -only_cells]] {
+    dict set port_registers [get_full_name $cell] 1
+}
+set early {}
+dict for {pin arrival} $arrivals {
+    if {$arrival < $reference - 20.0 && [dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]} {
+        dict lappend early [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+    }
+}
+puts [format "eco: mean arrival %.1f ps, %d leaves with early AXI port registers" $reference [dict size $early]]
+
+report_tns -digits 1
+set repair [expr {[violations] || [dict size $early]}]
+if {!$repair} {
+    puts "eco: nothing to repair, the routed database is kept"
+}
+
+if {$repair} {
+    # Cells and positions before the round
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+
+    remove_fillers
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+    global_route -start_incremental
+
+    set index 0
+    set dbu [$block getDbUnitsPerMicron]
+    dict for {net pins} $early {
+        lassign [[sta::sta_to_db_pin [lindex $pins 0]] getAvgXY] found x y
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_$::env(PRIMARY_VT_TAG) -net [get_nets -of_objects [lindex $pins 0]] \
+            -load_pins $pins -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name eco_axi_trim_$index -net_name eco_axi_trim_$index
+        incr index
+    }
+
+    # Electrical, setup and hold repair
+    repair_design -verbose
+
+    # Nets that repair_design leaves over their slew limit
+    # It skips nets that carry no timed path (a select held by case analysis, for example), so
+    # their loads are split here into groups of 24 by position, each behind its own buffer.
+    set report [file join $::env(REPORTS_DIR) 6_eco_slew.rpt]
+    report_check_types -max_slew -violators > $report
+    set slow_nets {}
+    set report_file [open $report]
+    foreach line [split [read $report_file] "\n"] {
+        if {![string match *VIOLATED* $line]} continue
+        set pin [get_pins -quiet [lindex $line 0]]
+        if {$pin eq ""} continue
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set slow_nets [$net getName] [get_nets -of_objects $pin]
+        }
+    }
+    close $report_file
+    set group_index 0
+    dict for {name net} $slow_nets {
+        set loads {}
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            lappend loads [list $x $y $pin]
+        }
+        if {[llength $loads] <= 24} continue
+        set loads [lsort -real -index 0 [lsort -real -index 1 $loads]]
+        for {set first 0} {$first < [llength $loads]} {incr first 24} {
+            set group [lrange $loads $first [expr {$first + 23}]]
+            set pins {}
+            set x_sum 0.0
+            set y_sum 0.0
+            foreach load $group {
+                lassign $load x y pin
+                lappend pins $pin
+                set x_sum [expr {$x_sum + $x}]
+                set y_sum [expr {$y_sum + $y}]
+            }
+            set dbu [$block getDbUnitsPerMicron]
+            insert_buffer -buffer_cell BUFx4f_ASAP7_75t_$::env(PRIMARY_VT_TAG) -net $net \
+                -load_pins $pins -location [list [expr {$x_sum / [llength $group] / $dbu}] [expr {$y_sum / [llength $group] / $dbu}]] \
+                -buffer_name eco_split_$group_index -net_name eco_split_$group_index
+            incr group_index
+        }
+        puts "eco: $name split into [expr {([llength $loads] + 23) / 24}] groups"
+    }
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+    set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin 0 -verbose
+    set_dont_use $hold_cells
+
+    # Legalize the new and resized cells only
+    # Untouched cells are locked so that the router keeps their wiring.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+        -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    # Wires of every net on a new, resized or moved cell are rebuilt
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: [dict size $touched] nets to route again"
+    global_route -end_incremental
+
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+        -verbose 1
+
+    # Fill and supplies
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+}
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

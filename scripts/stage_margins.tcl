@@ -1,0 +1,203 @@
+# Setup slack lost from stage to stage on one run's databases, against each stage's margin (openroad)
+
+# Time-out
+# The watchdog ends with this session, so it can never signal a later process that reuses the id.
+set limit 3600
+if {[info exists ::env(METRICS_TIMEOUT)]} {
+    set limit $::env(METRICS_TIMEOUT)
+}
+exec sh -c "end=\$((\$(date +%s) + $limit)); while kill -0 [pid] 2>/dev/null; do\
+    if \[ \$(date +%s) -ge \$end \]; then echo 'FAIL stage_margins: no result within $limit s'; kill -9 [pid]; exit 0; fi;\
+    sleep 2; done" >@ stdout 2>@ stderr &
+
+# Stages in flow order
+# Each row gives the database, the parasitics that the flow sees at that stage, and the flow
+# variable holding the margin that must cover the loss from that stage to the next.
+set stages {
+    synthesis    {1_synth.odb ideal          SYNTH_SETUP_MARGIN}
+    placement    {3_place.odb placement      PLACE_SETUP_MARGIN}
+    cts          {4_cts.odb   placement      CTS_SETUP_MARGIN}
+    global_route {5_1_grt.odb global_routing GRT_SETUP_MARGIN}
+    final        {6_final.odb extracted      {}}
+}
+set results $::env(RESULTS_DIR)
+if {[info exists ::env(METRICS_RESULTS)]} {
+    set results $::env(METRICS_RESULTS)
+}
+
+# One stage in a session of its own
+if {[info exists ::env(STAGE_MARGINS_STAGE)]} {
+    set stage $::env(STAGE_MARGINS_STAGE)
+    lassign [dict get $stages $stage] database parasitics
+
+    source $::env(PLATFORM_TCL)
+    foreach library $::env(SLOW_LIB_FILES) {
+        read_liberty $library
+    }
+    read_db $results/$database
+
+    # The flow's wire RC, for the estimates only. set_layer_rc also rewrites the via resistance
+    # in the database, which OpenRCX would then read, so the final stage leaves it out.
+    if {$parasitics ne "extracted"} {
+        if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
+            source $::env(LAYER_PARASITICS_FILE)
+        } else {
+            source $::env(PLATFORM_DIR)/setRC.tcl
+        }
+    }
+
+    # Parasitics go in ahead of the constraints, since the SDC measures the clock arrival at
+    # the registers once the tree is built, and again after them because set_load changes them.
+    if {$stage ni {synthesis placement}} {
+        set ::clock_tree_built 1
+    }
+    switch $parasitics {
+        ideal {
+            read_sdc $::env(SDC_FILE)
+        }
+        placement {
+            estimate_parasitics -placement
+            read_sdc $::env(SDC_FILE)
+            estimate_parasitics -placement
+        }
+        global_routing {
+            estimate_parasitics -global_routing
+            read_sdc $::env(SDC_FILE)
+            estimate_parasitics -global_routing
+        }
+        extracted {
+            set spef [file tempfile spef_path stage_margins.spef]
+            close $spef
+            extract_parasitics -ext_model_file $::env(RCX_RULES)
+            write_spef $spef_path
+            read_spef $spef_path
+            read_sdc $::env(SDC_FILE)
+            read_spef $spef_path
+            file delete $spef_path
+        }
+    }
+
+    if {$stage ni {synthesis placement}} {
+        set_propagated_clock [all_clocks]
+    }
+
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set path [find_timing_paths -path_delay max -path_group $name]
+        if {$path eq ""} {
+            puts "WNS $stage $name none"
+        } else {
+            puts [format "WNS %s %s %.1f" $stage $name [get_property $path slack]]
+        }
+    }
+    exit 0
+}
+
+# Chain of databases
+# Each stage must hold only registers that the stage before it has, which catches a database
+# left over from an earlier synthesis. The flow may drop unloaded registers and the scan stitch
+# adds lockup latches, so latches are left out and the test is one of inclusion.
+proc registers {path} {
+    set database [odb::dbDatabase_create]
+    odb::read_db $database $path
+    set names {}
+    foreach inst [[[$database getChip] getBlock] getInsts] {
+        if {[regexp {^(DFF|SDF|ASYNC_DFF|ICG)} [[$inst getMaster] getName]]} {
+            dict set names [$inst getName] 1
+        }
+    }
+    odb::dbDatabase_destroy $database
+    return $names
+}
+
+set failed 0
+set previous ""
+dict for {stage row} $stages {
+    lassign $row database parasitics margin
+    set path $results/$database
+    if {$margin ne "" && !([info exists ::env($margin)] && [string is double -strict $::env($margin)])} {
+        puts "FAIL stage_margins: the flow variable $margin is not set to a number"
+        set failed 1
+    }
+    if {![file exists $path]} {
+        puts "FAIL stage_margins: no $stage database $path"
+        set failed 1
+        set previous ""
+        continue
+    }
+    set current [registers $path]
+    if {$previous ne ""} {
+        set foreign {}
+        foreach name [dict keys $current] {
+            if {![dict exists $registers $name]} {
+                lappend foreign $name
+            }
+        }
+        if {[llength $foreign] > 0} {
+            puts "FAIL stage_margins: $database has [llength $foreign] registers that $previous lacks,\
+                such as [lindex $foreign 0], so the two are not from one run"
+            set failed 1
+        }
+    }
+    set previous $database
+    set registers $current
+}
+if {$failed} {
+    exit 1
+}
+
+# Worst slack per clock at each stage
+set threads 1
+if {[info exists ::env(NUM_CORES)]} {
+    set threads $::env(NUM_CORES)
+}
+set openroad openroad
+if {[info exists ::env(OPENROAD_EXE)]} {
+    set openroad $::env(OPENROAD_EXE)
+}
+set slack {}
+dict for {stage row} $stages {
+    set database [lindex $row 0]
+    set ::env(STAGE_MARGINS_STAGE) $stage
+    set status [catch {exec timeout $limit $openroad -no_init -no_splash -exit -threads $threads [info script] 2>@1} log]
+    unset ::env(STAGE_MARGINS_STAGE)
+    set lines [regexp -all -inline -line {^WNS \S+ \S+ \S+$} $log]
+    if {$status != 0 || [llength $lines] == 0} {
+        puts [join [lrange [split $log \n] end-15 end] \n]
+        puts "FAIL stage_margins: the $stage session on $database ended without a result"
+        exit 1
+    }
+    foreach line $lines {
+        lassign $line - - clock value
+        if {![string is double -strict $value]} {
+            puts "FAIL stage_margins: $stage $clock has no setup path to time ($line)"
+            exit 1
+        }
+        dict set slack $clock $stage $value
+        puts [format "INFO %-12s %-8s WNS %7.1f ps" $stage $clock $value]
+    }
+}
+
+# Loss against the margin
+set order [dict keys $stages]
+foreach clock [dict keys $slack] {
+    foreach stage [lrange $order 0 end-1] next [lrange $order 1 end] {
+        set margin [lindex [dict get $stages $stage] 2]
+        if {![dict exists $slack $clock $stage] || ![dict exists $slack $clock $next]} {
+            puts "FAIL stage_margins: $clock is missing at $stage or $next"
+            set failed 1
+            continue
+        }
+        set before [dict get $slack $clock $stage]
+        set after [dict get $slack $clock $next]
+        set lost [expr {$before - $after}]
+        set allowed $::env($margin)
+        set verdict [expr {$lost <= $allowed ? "PASS" : "FAIL"}]
+        if {$verdict eq "FAIL"} {
+            set failed 1
+        }
+        puts [format "%s stage_margin %s %s to %s: %.1f ps lost (WNS %.1f to %.1f), margin %s ps" \
+            $verdict $clock $stage $next $lost $before $after $allowed]
+    }
+}
+exit $failed
