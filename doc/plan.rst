@@ -879,9 +879,9 @@ in both directions, which leaves 350 ps on our side.
        of the register's clock arriving before the mean
      - 260 ps, so the register is placed within a few um of its pin
    * - AXI ready input to its channel's load enables
-     - 350 ps less 30 ps uncertainty and about 30 ps setup at the enable's
-       endpoint. A clock-gate enable also loses the time by which the gate's
-       own clock arrives ahead of the mean
+     - 350 ps less 30 ps uncertainty and about 30 ps setup at the registers.
+       A ready input never reaches a clock-gate enable, whose own clock
+       arrives about 200 ps ahead of the mean
      - 290 ps, for a fan-out of up to 290 W registers
    * - AXI output register to its pin
      - 350 ps less 30 ps uncertainty, about 50 ps clock to output, and up to
@@ -898,11 +898,12 @@ The ready inputs are the one exception to registering every input at its
 pin. ``m_axi_arready``, ``m_axi_awready`` and ``m_axi_wready`` drive the load
 enables of their own channel's output registers in the same cycle, because a
 pin register would let a request be accepted twice. Those load enables are
-all that a ready input reaches within the cycle. State that counts the
-handshakes, such as the outstanding-write counter, takes them a cycle later.
-The W registers and their clock gates are placed around the ``wready`` pin
-for the same reason. There
-is no path from an input to an output.
+all that a ready input reaches within the cycle. Each channel's clock gate
+opens on a waiting request alone, and the ready input then selects between
+the new request and the held one at the registers' inputs. State that
+counts the handshakes, such as the outstanding-write counter, takes them a
+cycle later. The W registers are placed around the ``wready`` pin for the
+same reason. There is no path from an input to an output.
 
 The capture register must stay within a few um of its pins, so it cannot
 also drive the 225 um to the farthest strip bank and the fan-out into eleven
@@ -1004,8 +1005,12 @@ The four failing endpoints were the 12-bit outstanding-write counter of
 broke the budget of the ready inputs (see `Port budgets`_), which only
 covers the load enables of the channel's own pin registers. The counter now
 takes each AW load a cycle later, so ``m_axi_awready`` reaches only the AW
-pin registers' load enables. The placed figures with that fix wait for the
-next run.
+pin registers' load enables. Run R03 placed the block with that fix at
++20.2 ps. Its routed database then missed by 33.5 ps on the W clock gate's
+enable, which ``m_axi_wready`` still drove: the gate's clock arrived 212 ps
+ahead of the mean. Since then the gates of the AR, AW and W pin registers
+open on a request alone and the ready pin selects hold or load at the
+registers, which the next run will confirm.
 
 Lane accumulate
 ---------------

@@ -139,11 +139,14 @@ module axi_master (
   end
 
   // read address pin registers
+  // The ready pins arrive late in the cycle and a clock gate's enable is due before its own,
+  // early, clock edge, so each channel's gate opens on a request alone and the ready pin
+  // selects between the new request and the held one.
   logic ar_clk;
 
   clock_gate ar_gate (
     .clk       (clk),
-    .enable    (ar_pop || rst),
+    .enable    ((request_count_q != 2'd0) || rst),
     .scan_en   (scan_en),
     .gated_clk (ar_clk)
   );
@@ -152,7 +155,7 @@ module axi_master (
     if (rst) begin
       m_axi_araddr <= 40'd0;
       m_axi_arlen <= 8'd0;
-    end else begin
+    end else if (ar_load) begin
       m_axi_araddr <= {request_addr_q[request_read_q], 5'd0};
       m_axi_arlen <= {4'd0, request_len_q[request_read_q]};
     end
@@ -480,7 +483,7 @@ module axi_master (
 
   clock_gate aw_gate (
     .clk       (clk),
-    .enable    ((aw_ready && aw_valid) || rst),
+    .enable    (aw_valid || rst),
     .scan_en   (scan_en),
     .gated_clk (aw_clk)
   );
@@ -489,7 +492,7 @@ module axi_master (
     if (rst) begin
       m_axi_awaddr <= 40'd0;
       m_axi_awlen <= 8'd0;
-    end else begin
+    end else if (aw_ready) begin
       m_axi_awaddr <= aw_addr;
       m_axi_awlen <= aw_len;
     end
@@ -510,13 +513,15 @@ module axi_master (
 
   clock_gate w_gate (
     .clk       (clk),
-    .enable    (w_ready && w_valid),
+    .enable    (w_valid),
     .scan_en   (scan_en),
     .gated_clk (w_clk)
   );
 
   always_ff @(posedge w_clk) begin
-    m_axi_wdata <= w_data;
+    if (w_ready) begin
+      m_axi_wdata <= w_data;
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -35,3 +35,12 @@ record of each run that decided something is beside this table.
      - 0.194 (global placement density)
      - not run
      - 11,141 (20,773 with SRAMs)
+   * - `R03 <r03-route-and-signoff.rst>`__
+     - RTL of ``f73a35e``, flow of ``4166165``
+     - GDS, ECO, whole sign-off (FAIL)
+     - -34.8 (flow, after ECO), -345 (sign-off, ``scan_in``) / +836.6
+     - -34.8 (flow, after ECO)
+     - +15.8 SS, -12.1 FF
+     - 0 (global route)
+     - 3 router markers (M4), 0 DRC markers beyond stock
+     - 12,068 (59.6% utilization)
