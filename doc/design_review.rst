@@ -87,11 +87,13 @@ by the plusarg that selects them.
        ps short after clock tree synthesis, far beyond any stage margin
      - serious
      - Port budgets count from the mean clock arrival at the port
-       registers, which hang on one balanced branch within 30 ps of their
-       mean
-     - Post-CTS and sign-off timing of every AXI port, with the spread of
-       port-register arrivals recorded in runs/. Planned for the first full
-       pass
+       registers, which sit within 30 ps of their mean (a branch of their
+       own was tried and clocked them 200 ps early, so they ride the
+       balanced tree with trim buffers)
+     - Post-CTS and sign-off timing of every AXI port. Run R03: the 618
+       port registers lie from -21.1 to +26.8 ps of their mean at SS and
+       from -11.5 to +15.1 ps at FF; sign-off's port-skew item fails only on
+       the ``ctl_rst_n`` synchronizer's first flop (see the pending list)
    * - DR-8
      - With 96 reads outstanding and 170 cycles of latency, plus three or
        four cycles of our own registers, the refill reaches 96/174 = 0.55
@@ -120,7 +122,9 @@ by the plusarg that selects them.
        18.9 mV, against 21 mV at TT for about the same current
      - minor
      - The grid is sized for 18.9 mV
-     - IR-drop run (planned)
+     - Sign-off IR check of run R03: 7.8 mV (1.1%), fed over the block's
+       M9 pins. The case with the bump sites as the only feed points is
+       not checked yet
    * - R2-1
      - With the AND gates after the output flops, a ``core_rst_n`` alone
        pulled ``cmd_ready`` and ``cand_valid`` low at any time in the
@@ -133,7 +137,9 @@ by the plusarg that selects them.
        flops. The core side of the streams is reset on a ``core_rst_n``
        only once the ports are seen closed
      - Bench runs ``reset_core``, ``reset_ctl`` and ``reset_both``, which
-       check that the ports change only at ``ctl_clk`` edges
+       check that the ports change only at ``ctl_clk`` edges. With the AND
+       gates put back in a scratch copy of the RTL, ``reset_core`` failed
+       (``cmd_ready`` fell 1.25 ns after a ``ctl_clk`` edge)
    * - R2-2
      - A freeze starts in the cycle after a spectrum word was read. The word
        leaves the SRAM while the window holds, so after the freeze the
