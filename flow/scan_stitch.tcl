@@ -20,7 +20,7 @@ if {[info exists ::env(SCAN_STITCH_REPORT)]} {
     error "scan_stitch: set SCAN_STITCH_REPORT"
 }
 
-# Helpers
+# Procedures
 
 proc scan_driver {net} {
     foreach iterm [$net getITerms] {
