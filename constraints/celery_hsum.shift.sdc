@@ -51,12 +51,9 @@ set_output_delay {*}$ctl_edge -max 2000 $stream_outputs
 set_output_delay {*}$ctl_edge -min 0 $stream_outputs
 
 # Resets
-# The reset synchronizers are bypassed in this mode, and the tester holds both resets steady
-# against its shift clocks, so they are ordinary inputs here.
-set_input_delay {*}$core_edge -max 2000 [get_ports core_rst_n]
-set_input_delay {*}$core_edge -min 0 [get_ports core_rst_n]
-set_input_delay {*}$ctl_edge -max 2000 [get_ports ctl_rst_n]
-set_input_delay {*}$ctl_edge -min 0 [get_ports ctl_rst_n]
+# The reset synchronizers are bypassed in this mode and the tester holds both resets inactive
+# for the whole shift, so they are constants here.
+set_case_analysis 1 [get_ports {core_rst_n ctl_rst_n}]
 
 # Clock domain crossings
 # Gray pointers and handshake levels enter the other domain through a two-flop synchronizer.

@@ -146,5 +146,14 @@ tree to keep repair off the shift paths) hid the two ``scan_in`` misses. It
 must leave out the paths from ``scan_in``, and the chain that starts on a
 ``ctl_clk`` flop needs a ``core_clk`` flop at its head.
 
+After the run the shift constraints hold both resets inactive by case
+analysis, since the tester keeps them high for the whole shift and the
+synchronizers are bypassed. A slack-only sign-off run on the same database
+then passed setup and removal in shift at every corner; the one shift hold
+miss left is the SRAM input of the functional list (-12.1 ps at FF)::
+
+   fail hold/shift/FF: -0.012059 ns (at least 0), correlation.tiles.stage_data[57]$_SDFF_PP0_/QN
+        to correlation.tiles.memory[0].spectrum_memory/macro/wd_in[57]
+
 Not checked here: the bump sources under ``[power]``, since the IR check fed
 the grid over its M9 pins, and the hand-off views against a top level.

@@ -27,7 +27,7 @@ at `9804600`, and run R03 (routed, ECO and whole sign-off) on the RTL of
 | `core_clk` setup at SS, 0.63 V, 100 C | 1.0 GHz, no negative slack | -34.8 ps on the `wready` clock-gate enable after the ECO (flow report); sign-off -345 ps on a `scan_in` path in func | R03 |
 | `ctl_clk` setup | 400 MHz | +836.6 ps | R03 |
 | hold at SS and FF | met | +15.8 ps at SS, -12.1 ps at FF (func) | R03 |
-| shift mode | met | setup -1542 ps, removal -145 ps on the reset ports | R03 |
+| shift mode | met | setup and removal met with the resets held inactive (slack-only run on the R03 database); hold -12.1 ps at FF on one SRAM input, as in func | R03 |
 | placed timing before routing | within 5% of the period | -23.1 ps of 1000 ps (2.3%) | R02 |
 | cells | about 50,000 | 74,190 at LANES 4 (87,752 at LANES 6) | R01 |
 | correlator lanes | 4 to 8 | 4 | R01 |
