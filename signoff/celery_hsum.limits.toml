@@ -85,3 +85,8 @@ min = 95
 figure = "harmonic_efficiency_pct"
 value = "400 * bench_fundamentals / bench_harmonic_cycles"
 min = 95
+
+# Outline at RTL freeze: 53% starting utilization at 3:2, die 240.475 x 161.765 um
+[[goal]]
+figure = "die_area_um2"
+max = 38900.5
