@@ -9,7 +9,10 @@ for file in "$@"; do
         exit 1
     fi
 done
-hash=$(sha256sum "$@" | sha256sum | cut -d' ' -f1)
+# Contents and base names only, so that a build folder keeps its stamps in another checkout
+hash=$(for file in "$@"; do
+    echo "$(sha256sum < "$file" | cut -d' ' -f1) $(basename "$file")"
+done | sha256sum | cut -d' ' -f1)
 mkdir -p "$(dirname "$stamp")"
 if [ ! -f "$stamp" ] || [ "$(cat "$stamp")" != "$hash" ]; then
     echo "$hash" > "$stamp"
