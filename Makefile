@@ -61,13 +61,19 @@ $(STAMPS)/final.hash: $(RESULTS)/5_route.odb FORCE
 	@scripts/stamp.sh $@ $(STAMPS)/route.hash $(FINAL_HOOKS)
 
 $(STAMPS)/eco.hash: $(RESULTS)/6_final.gds FORCE
-	@scripts/stamp.sh $@ $(STAMPS)/final.hash flow/eco.tcl flow/port_buffers.tcl
+	@scripts/stamp.sh $@ $(STAMPS)/final.hash flow/eco.tcl flow/port_buffers.tcl flow/useful_skew.tcl
 
 # Technology set-up
 platform: $(PLATFORM_DIR)/GENERATED
 
+# The platform is compared with the kit at once; GENERATED goes if they differ unexpectedly
 $(PLATFORM_DIR)/GENERATED: $(STAMPS)/platform.hash
 	tclsh flow/platform/setup.tcl $(KIT) $(PLATFORM_DIR)
+	tclsh scripts/platform_diff.tcl $(PLATFORM_DIR) $(KIT) || { rm -f $(PLATFORM_DIR)/GENERATED; exit 1; }
+
+.PHONY: platform-diff
+platform-diff: $(PLATFORM_DIR)/GENERATED
+	tclsh scripts/platform_diff.tcl $(PLATFORM_DIR) $(KIT)
 
 # Synthesis
 synth: $(RESULTS)/1_synth.odb
@@ -164,7 +170,7 @@ METRICS_DIR := $(CURDIR)/build/metrics
 METRICS_STAGE ?= 6_final
 CHECK = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2) LOG_DIR=$(METRICS_DIR)
 
-.PHONY: slvt-share stage-margins rc-table rc-correlation metrics
+.PHONY: slvt-share stage-margins rc-table rc-correlation rc-decompose metrics
 slvt-share: $(RESULTS)/$(METRICS_STAGE).odb
 	$(call CHECK,scripts/slvt_share.tcl,slvt_share) METRICS_DB=$(RESULTS)/$(METRICS_STAGE).odb
 
@@ -176,6 +182,10 @@ rc-table: $(RESULTS)/6_final.odb
 
 rc-correlation: $(RESULTS)/6_final.odb flow/platform/rc_table.tcl
 	$(call CHECK,scripts/rc_correlation.tcl,rc_correlation)
+
+# The parts of each net's wire-delay error, as percentiles (not a pass or fail)
+rc-decompose: $(RESULTS)/6_final.odb flow/platform/rc_table.tcl
+	$(call CHECK,scripts/rc_decompose.tcl,rc_decompose)
 
 metrics: slvt-share stage-margins rc-correlation check-floorplan
 

@@ -19,21 +19,12 @@ export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 
-# Stage setup margins in ps. Each stage repairs to its margin, which must cover the
-# slack lost between it and the next stage.
-export SYNTH_SETUP_MARGIN = 100
-export PLACE_SETUP_MARGIN = 70
-export CTS_SETUP_MARGIN = 30
-export GRT_SETUP_MARGIN = 20
-export HOLD_SLACK_MARGIN = 10
-do-4_1_cts: export SETUP_SLACK_MARGIN = $(CTS_SETUP_MARGIN)
-do-5_1_grt: export SETUP_SLACK_MARGIN = $(GRT_SETUP_MARGIN)
-
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 1000
-export ABC_CLOCK_PERIOD_IN_PS := $(shell echo $$((1000 - $(SYNTH_SETUP_MARGIN))))
+# The stage margins are the platform's defaults, read after this file
+export ABC_CLOCK_PERIOD_IN_PS = $(shell echo $$((1000 - $(SYNTH_SETUP_MARGIN))))
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 

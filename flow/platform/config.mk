@@ -51,6 +51,17 @@ export VOLTAGE = $($(CORNER)_VOLTAGE)
 # Flops are mapped from the first flavour only, so that every flop has a scan twin in one library
 export DFF_LIB_FILE = $(PLATFORM_DIR)/lib/asap7sc7p5t_SEQ_$(PRIMARY_VT_TAG)VT_$(subst WC,SS,$(subst TC,TT,$(subst BC,FF,$(CORNER))))_nldm_220123.lib
 
+# Stage setup margins in ps
+# Each stage repairs to its margin, which must cover the slack lost between it and the next
+# stage. A block may set its own ahead of this file.
+export SYNTH_SETUP_MARGIN ?= 100
+export PLACE_SETUP_MARGIN ?= 70
+export CTS_SETUP_MARGIN ?= 30
+export GRT_SETUP_MARGIN ?= 20
+export HOLD_SLACK_MARGIN ?= 10
+do-4_1_cts: export SETUP_SLACK_MARGIN = $(CTS_SETUP_MARGIN)
+do-5_1_grt: export SETUP_SLACK_MARGIN = $(GRT_SETUP_MARGIN)
+
 # Cell lists
 export DONT_USE_CELLS := $(call cell_list,dont_use.txt)
 export CTS_BUF_LIST := $(addsuffix $(PRIMARY_VT_TAG),$(filter BUF%,$(call cell_list,clock_cells.txt)))
