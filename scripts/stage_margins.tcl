@@ -25,6 +25,11 @@ if {[info exists ::env(METRICS_RESULTS)]} {
     set results $::env(METRICS_RESULTS)
 }
 
+set trace_count 20
+proc endpoint_name {path} {
+    return [get_full_name [get_property $path endpoint]]
+}
+
 # One stage in a session of its own
 if {[info exists ::env(STAGE_MARGINS_STAGE)]} {
     set stage $::env(STAGE_MARGINS_STAGE)
@@ -87,9 +92,42 @@ if {[info exists ::env(STAGE_MARGINS_STAGE)]} {
         if {$path eq ""} {
             puts "WNS $stage $name none"
         } else {
-            puts [format "WNS %s %s %.1f" $stage $name [get_property $path slack]]
+            puts [format "WNS %s %s %.1f %s" $stage $name [get_property $path slack] \
+                [endpoint_name $path]]
         }
     }
+
+    # Worst final endpoints, traced through every stage
+    # The final stage picks them; the other stages read the list back and time each one.
+    set endpoint_file $::env(STAGE_MARGINS_ENDPOINTS)
+    if {$stage eq "final"} {
+        set list [open $endpoint_file w]
+        foreach clock [all_clocks] {
+            set name [get_name $clock]
+            foreach path [find_timing_paths -path_delay max -path_group $name \
+                -group_path_count $::trace_count -endpoint_path_count 1] {
+                puts $list [list $name [endpoint_name $path]]
+            }
+        }
+        close $list
+    }
+    set list [open $endpoint_file]
+    foreach line [split [string trim [read $list]] \n] {
+        lassign $line name endpoint
+        set object [sta::find_pin $endpoint]
+        if {$object eq "NULL" || $object eq ""} {
+            set object [get_ports -quiet $endpoint]
+        }
+        set slack none
+        if {$object ne "NULL" && $object ne ""} {
+            set path [find_timing_paths -path_delay max -to $object]
+            if {$path ne ""} {
+                set slack [format %.1f [get_property $path slack]]
+            }
+        }
+        puts "ENDPOINT $stage $name $slack $endpoint"
+    }
+    close $list
     exit 0
 }
 
@@ -155,31 +193,97 @@ set openroad openroad
 if {[info exists ::env(OPENROAD_EXE)]} {
     set openroad $::env(OPENROAD_EXE)
 }
+# The final stage goes first, since it picks the endpoints that the others trace.
+set endpoint_handle [file tempfile endpoint_path stage_margins.endpoints]
+close $endpoint_handle
+set ::env(STAGE_MARGINS_ENDPOINTS) $endpoint_path
 set slack {}
-dict for {stage row} $stages {
-    set database [lindex $row 0]
+set traced_slack {}
+set worst {}
+set traced {}
+set order [dict keys $stages]
+foreach stage [concat [lindex $order end] [lrange $order 0 end-1]] {
+    set database [lindex [dict get $stages $stage] 0]
     set ::env(STAGE_MARGINS_STAGE) $stage
     set status [catch {exec timeout $limit $openroad -no_init -no_splash -exit -threads $threads [info script] 2>@1} log]
     unset ::env(STAGE_MARGINS_STAGE)
-    set lines [regexp -all -inline -line {^WNS \S+ \S+ \S+$} $log]
-    if {$status != 0 || [llength $lines] == 0} {
+    set lines [regexp -all -inline -line {^WNS \S+ \S+ \S+(?: \S+)?$} $log]
+    set endpoint_lines [regexp -all -inline -line {^ENDPOINT \S+ \S+ \S+ \S+$} $log]
+    if {$status != 0 || [llength $lines] == 0 || [llength $endpoint_lines] == 0} {
         puts [join [lrange [split $log \n] end-15 end] \n]
         puts "FAIL stage_margins: the $stage session on $database ended without a result"
+        file delete $endpoint_path
         exit 1
     }
     foreach line $lines {
-        lassign $line - - clock value
+        lassign $line - - clock value endpoint
         if {![string is double -strict $value]} {
             puts "FAIL stage_margins: $stage $clock has no setup path to time ($line)"
+            file delete $endpoint_path
             exit 1
         }
         dict set slack $clock $stage $value
-        puts [format "INFO %-12s %-8s WNS %7.1f ps" $stage $clock $value]
+        dict set worst $clock $stage $endpoint
+    }
+    foreach line $endpoint_lines {
+        lassign $line - - clock value endpoint
+        dict lappend traced $clock $endpoint
+        dict set traced_slack $clock $endpoint $stage $value
+    }
+}
+file delete $endpoint_path
+foreach clock [dict keys $slack] {
+    foreach stage $order {
+        puts [format "INFO %-12s %-8s WNS %7.1f ps at %s" $stage $clock [dict get $slack $clock $stage] \
+            [dict get $worst $clock $stage]]
+    }
+}
+
+# Trace of the worst final endpoints
+# A loss that the traced endpoints share is one path degrading; a stage WNS that comes from an
+# endpoint outside the list means the worst path moved there.
+foreach clock [dict keys $slack] {
+    set endpoints [lsort -unique [dict get $traced $clock]]
+    puts "INFO trace $clock: slack (ps) of the [llength $endpoints] worst final endpoints at [join $order {, }]"
+    set rows {}
+    foreach endpoint $endpoints {
+        set values {}
+        foreach stage $order {
+            if {[dict exists $traced_slack $clock $endpoint $stage]} {
+                lappend values [dict get $traced_slack $clock $endpoint $stage]
+            } else {
+                lappend values none
+            }
+        }
+        lappend rows [list [lindex $values end] $endpoint $values]
+    }
+    foreach row [lsort -real -index 0 $rows] {
+        lassign $row - endpoint values
+        puts [format "INFO trace %-8s %s  %s" $clock [join [lmap value $values {format %8s $value}] ""] $endpoint]
+    }
+    foreach stage [lrange $order 0 end-1] next [lrange $order 1 end] {
+        set losses {}
+        foreach row $rows {
+            set values [lindex $row 2]
+            set before [lindex $values [lsearch $order $stage]]
+            set after [lindex $values [lsearch $order $next]]
+            if {[string is double -strict $before] && [string is double -strict $after]} {
+                lappend losses [expr {$before - $after}]
+            }
+        }
+        set moved [expr {[dict get $worst $clock $next] in $endpoints ? "among them" : "elsewhere"}]
+        if {[llength $losses] == 0} {
+            puts "INFO trace $clock $stage to $next: no traced endpoint timed at both stages"
+            continue
+        }
+        set losses [lsort -real $losses]
+        puts [format "INFO trace %s %s to %s: traced endpoints lost %.1f / %.1f / %.1f ps (least / median / most), stage worst at %s %s" \
+            $clock $stage $next [lindex $losses 0] [lindex $losses [expr {[llength $losses] / 2}]] \
+            [lindex $losses end] [dict get $worst $clock $next] $moved]
     }
 }
 
 # Loss against the margin
-set order [dict keys $stages]
 foreach clock [dict keys $slack] {
     foreach stage [lrange $order 0 end-1] next [lrange $order 1 end] {
         set margin [lindex [dict get $stages $stage] 2]
