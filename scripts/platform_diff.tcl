@@ -256,12 +256,13 @@ proc check_rc {name old new} {
     }
     foreach line [split $table \n] {
         if {[regexp {^\s*(#.*)?$} $line]} continue
+        # No via line: set_layer_rc writes a cut's resistance into the database, where OpenRCX
+        # reads it, so the table would reach into the extraction
         if {[regexp "^set_layer_rc -layer M\[1-7\] -resistance ($number) -capacitance ($number)\$" $line -> r c]
-            || [regexp "^set_layer_rc -via V\[1-6\] -resistance ($number)\$" $line -> r]
             || [regexp "^set_wire_rc -(?:signal|clock) -resistance ($number) -capacitance ($number)\$" $line -> r c]} {
             if {$r > 0} continue
         }
-        fail "$name: appended line outside the table's form (M1 to M7, V1 to V6, positive values): $line"
+        fail "$name: appended line outside the table's form (M1 to M7 and the placement values, positive): $line"
     }
     show_lines $old $new
 }
