@@ -189,7 +189,8 @@ rc-decompose: $(RESULTS)/6_final.odb flow/platform/rc_table.tcl
 
 metrics: slvt-share stage-margins rc-correlation check-floorplan
 
-# Hand-off views: GDS, LEF, netlist, SPEF, SDC, and Liberty written one corner a session
+# Hand-off views: GDS, LEF, netlist, SPEF, SDC, and Liberty written one corner a session, then
+# read back against the ECO database
 views: $(ECO_RESULTS)/6_final.gds
 	mkdir -p $(VIEWS)
 	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/celery_hsum.gds
@@ -200,6 +201,14 @@ views: $(ECO_RESULTS)/6_final.gds
 	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) $(ECO) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
 	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
+	status=0; for part in lef SS TT FF func shift; do \
+	  VIEW_CHECK=$$part VIEW_DIR=$(VIEWS) $(ECO) run RUN_SCRIPT=$(CURDIR)/scripts/check_views.tcl \
+	    RUN_LOG_NAME_STEM=check_views_$$part || status=1; \
+	done; \
+	for part in lef SS TT FF func shift; do \
+	  grep -h '^\(PASS\|FAIL\)' $(FLOW_DIR)/logs/asap7/celery_hsum/eco/check_views_$$part.log; \
+	done; \
+	exit $$status
 
 # Placed design against the floorplan targets
 CHECK_STAGE ?= 3_place
