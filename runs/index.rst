@@ -71,3 +71,12 @@ record of each run that decided something is beside this table.
      - 0 (global route)
      - 0 router markers, 0 DRC markers beyond stock
      - 11,968
+   * - `R07 <r07-clean-rebuild.rst>`__
+     - ``83d649f`` (design and flow of ``d6d4b85``), clean checkout, empty build
+     - GDS, two-round ECO, whole sign-off (SIGNOFF PASS; own checks fail as in R06)
+     - +1.7 (sign-off) / +872.3
+     - 0
+     - +7.6 (sign-off, worst corner)
+     - 0 (global route)
+     - 0 router markers, 0 DRC markers beyond stock
+     - 11,968
