@@ -95,7 +95,11 @@ by the plusarg that selects them.
        sign-off's port-skew item passes at every corner for every port
        register, the reset synchronizers' first stages and the scan chain
        ends included (it failed in run R03 on the ``ctl_rst_n``
-       synchronizer's first flop, 67 ps late)
+       synchronizer's first flop, 67 ps late). Run R08 missed the 30 ps:
+       one AXI port register arrives 39.3 ps after the mean of all
+       registers and 49.7 ps from the port registers' own mean at SS. Its
+       setup and sign-off's port skew (43.0 ps against 50) pass, and the
+       miss stays open
    * - DR-8
      - With 96 reads outstanding and 170 cycles of latency, plus three or
        four cycles of our own registers, the refill reaches 96/174 = 0.55

@@ -33,8 +33,9 @@ Clocks
 Both clocks must run whenever either reset is asserted, because every
 register resets synchronously. In ``shift`` mode the tester drives both
 clock ports at 100 MHz from one clock, in phase. The block's Liberty model
-gives the insertion delay of each clock from its port to the port registers,
-so that the chip tree can balance the bridge against it.
+gives the earliest and latest insertion delay of each clock over all its
+sinks, and its port arcs count from the clock port, so that the chip tree
+can balance the bridge against the block (see `Using the views`_).
 
 Resets
 ======
@@ -84,6 +85,25 @@ the north edge (AR, AW and B west of centre, R at the centre, W east of
 centre), on M5 and M7. The stream, clock, reset and test pins lie on the
 west edge, on M4 and M6. The die is 240.475 x 161.765 um.
 
+Command and candidate streams
+=============================
+
+Both streams are 64-bit valid/ready interfaces on ``ctl_clk``, with the
+host's side of the FIFOs outside the block. ``cmd_valid``, ``cmd_data`` and
+``cand_ready`` are inputs, and ``cmd_ready``, ``cand_valid`` and
+``cand_data`` are outputs. A word moves on a rising ``ctl_clk`` edge where
+valid and ready are both high, and once ``cand_valid`` is high it holds with
+its data until the record is taken. The packet and record formats are given
+in `Celery-HSUM interface <interface.rst>`__.
+
+The host may use 1.1 ns of the 2.5 ns period before an input edge and 1.2 ns
+after an output edge, both counted from the mean ``ctl_clk`` arrival at the
+block's registers. Every stream output comes straight from a ``ctl_clk``
+flop. The block keeps more than 850 ps of setup slack on every stream path (run R08), so the
+host's budget can grow if the chip needs it. The pins lie on the west edge,
+the command stream to the north of ``ctl_clk`` and the resets and the
+candidate stream to the south, on M4 and M6.
+
 Power
 =====
 
@@ -99,9 +119,12 @@ M8 and M9 carry straps of 1.5 um on a 5 um pitch, VSS centred 3.75 um plus a
 multiple of 5 um from the core origin and VDD 2.5 um further, so each bump
 site lies midway between a VSS and a VDD strap. Each bump must be at least
 20 um across, and it feeds every M9 strap of its own net whose centre lies
-within 10 um of the bump centre (four straps). The grid is sized so that the
-static drop stays within 3% of 0.63 V (18.9 mV) for about 96 mW at TT
-(estimate). With one contact per bump the drop rises to about 3.2%. If the
+within 10 um of the bump centre (four straps). The sign-off IR check
+takes the power of the ``workload`` bench at TT (95.8 mW, an estimate that
+rests on the typical-only SRAM model) at the 0.7 V supply, and gives a
+static drop of 14.5 mV (2.07% of 0.7 V, 2.30% of 0.63 V) on VSS
+and 13.8 mV (1.97% of 0.7 V) on VDD (run R08), against the limit of 3% per rail. With one
+contact per bump the drop rose to about 3.2%. If the
 chip's sites differ, the IR-drop run must be repeated with the real sites.
 The block routes no signal on M8 or M9.
 
@@ -133,28 +156,178 @@ budgets of the scan ports are given in `Celery-HSUM block specification
 Hand-off views
 ==============
 
-The Makefile builds these views from the final routed database:
+``make views`` writes the views into ``build/views``. They all come from one
+database, the ECO result ``6_final.odb`` of run R08, built from commit
+``2eb2dc7``, so the layout, the netlist, the parasitics and the timing
+models describe the same block.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 12 22 66
 
    * - View
-     - Content
+     - File
+     - Content and use
    * - GDS
-     - Layout. The kit has no layout for its fakeram SRAMs, so they stay
-       empty cells for the chip to fill
+     - ``celery_hsum.gds``
+     - Layout of the block, to be merged into the chip. The kit has no
+       layout for its fakeram SRAMs, so the 13 SRAMs are empty cells
+       (``fakeram_256x64`` and ``fakeram_256x128``) that the chip must fill
+       before DRC and LVS
    * - LEF
-     - Abstract with pins, the M9 supply straps and routing blockages
+     - ``celery_hsum.lef``
+     - Abstract for placement and routing, with the outline, the signal
+       pins, the M9 straps as the ``VDD`` and ``VSS`` pins, and obstructions
    * - Liberty
-     - Timing model at SS, TT and FF, from the routed block
+     - ``celery_hsum_SS.lib``, ``celery_hsum_TT.lib``,
+       ``celery_hsum_FF.lib``
+     - Timing model of the ``func`` mode at each corner, for chip STA
    * - Netlist
-     - Verilog of the final block, with scan inserted
+     - ``celery_hsum.v``
+     - Flat Verilog of the final block with the scan chains stitched, for
+       chip simulation, LVS, and STA of the block in place
    * - SPEF
-     - Extracted parasitics of the final block
+     - ``celery_hsum.spef``
+     - Parasitics of the routed block from OpenRCX, to go with the netlist
    * - SDC
-     - Constraints for the ``func`` and ``shift`` modes
+     - ``celery_hsum.func.sdc``, ``celery_hsum.shift.sdc``
+     - Constraints of the block in the ``func`` and ``shift`` modes
 
 The technology set-up, the cell lists, the per-layer RC table and the stage
 margins of this block also go with the hand-off, as the flow's defaults for
 the next blocks.
+
+What the views leave out
+------------------------
+
+The LEF obstructs the whole block on every layer from M1 to M9, and on the
+kit's threshold-voltage layers as well, so the chip routes no wire over the
+block and connects the supply on the M9 pins. M8 and M9 carry only the
+block's grid, so nothing is lost by that. The pins carry no antenna
+data, and the chip's antenna check cannot count the gates behind them.
+
+The netlist has neither the physical-only cells (taps and fill) nor supply
+ports. The SPEF is a single extraction, because the kit's extraction rules
+hold one corner, and the same file serves SS, TT and FF.
+
+The Liberty views leave out more:
+
+* The kit gives the SRAMs a typical view only, which every corner uses, so
+  all three Liberty views are estimates.
+* Each view holds the nominal delays of its corner. It has no on-chip
+  variation derate (our sign-off applies 5% to every cell and net and 10%
+  to the SRAMs) and no clock uncertainty, so the chip must apply its own to
+  the model's arcs. At SS the derate alone moves the setup of
+  ``m_axi_rdata[0]`` by 19 ps (run R06).
+* The model covers ``func`` only, with ``test_mode`` and ``scan_en`` low, so
+  those two inputs have no arcs. The ``shift`` mode is timed on the netlist
+  and the SPEF with ``celery_hsum.shift.sdc``.
+* The inputs that the block does not use (``m_axi_rid``, ``m_axi_bid`` and
+  ``m_axi_rlast``) have no arcs, and neither have the 83 AXI outputs that
+  it ties to constants: the ID, cache, QoS, protection, size, burst and lock
+  fields, the write strobes, the upper four bits of the read length and the
+  five low bits of the read address.
+* ``VDD`` and ``VSS`` appear as plain input pins without arcs.
+* The ``area`` attribute ends without a semicolon. OpenSTA reads it, but a
+  stricter reader may warn.
+
+Using the views
+---------------
+
+Every Liberty arc counts from the clock port, so the setup and hold of an
+input and the clock-to-output of an output include the block's clock
+insertion delay. The ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs give the earliest and latest arrival over all the sinks of each clock
+(255 and 352 ps for ``core_clk`` at SS, run R06). With propagated clocks the
+chip uses the arcs as they are, and OpenSTA takes the insertion delay out of
+them while the chip's clock is still ideal.
+
+The views were written with no driving cell on the inputs and no load on the
+outputs. The input constraints therefore hold for a sharp edge at the pin,
+and an output table is read at the whole load of its net, which includes
+the capacitance that the view gives the port. The tables scale with the
+driving cell and leave out the resistance of the port's own wire. With the
+6 fF of our SDC the view reads up to 2.0 ps early on the AXI and stream
+outputs, and up to 13.3 ps early on ``scan_out``, whose buffers sit away
+from the west edge and drive 12 to 25 fF of wire to the pins (run R06, SS).
+
+The SDC files time the block alone, with the netlist and the SPEF. They
+source the port-budget procedures of the installed ``signoff`` tool
+(``/opt/signoff/sdc.tcl``), whose ``at_mean_arrival`` places the port delays
+at the mean clock arrival of the port registers. Set ``::clock_tree_built``
+to 1 before reading them, or the clocks stay ideal and the budgets count
+from the clock ports. ``CELERY_FLOW_SDC`` must not be set: it is the flow's
+switch, which leaves ``scan_en`` free so that hold repair covers the shift
+paths. OpenSTA passes no clock edge through an ICG whose SE is held at
+1, so in ``shift`` mode it needs SE held at 0 on the 124 clock gates, which
+times the same clock.
+
+Read-back check
+---------------
+
+``make views`` ends with ``scripts/check_views.tcl``, which reads each view
+back against the routed database of the same run and fails on any
+difference. It runs six OpenROAD sessions (the LEF, the Liberty view of each
+corner, and the netlist with each SDC) and prints one PASS or FAIL line for
+each check. A missing file, a line it does not understand or a crash is a
+failure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 58 24
+
+   * - Check
+     - What is compared
+     - Limit
+   * - ``lef_syntax``, ``lef_outline``
+     - Every statement of the LEF, and the macro's name, class and size
+       against the die
+     - Exact
+   * - ``lef_pins``
+     - Each pin's direction, use, layers and rectangles against the block
+       terminal of the same name, and the two sets of names
+     - Exact, to the database unit
+   * - ``lef_pin_plan``
+     - Each signal pin's edge, layer and section of the edge against the
+       pin plan (`Celery-HSUM block specification <plan.rst>`__, section
+       Floorplan)
+     - Exact
+   * - ``lef_supply_layers``
+     - Pins with shapes on M8 or M9, and signal wires or vias on them in
+       the routed database
+     - ``VDD`` and ``VSS`` pins only, no signal wire
+   * - ``liberty_SS``, ``liberty_TT``, ``liberty_FF``
+     - Setup and hold of every input and clock-to-output of every output,
+       for each clock edge and transition, against the block timed at that
+       corner
+     - 1 ps
+   * - ``netlist_func_*``, ``netlist_shift_*``
+     - The netlist links with the SS Liberty of the cells and SRAMs, every
+       query of the mode's SDC matches, and ``check_setup`` finds no
+       unconstrained endpoint (in ``shift`` with SE held at 0 on the clock
+       gates, as above)
+     - None allowed
+
+For the Liberty check the block is timed the way the model writer timed it:
+with the ``func`` SDC but without its port delays, port loads, driving cell
+and derates, and with every input launched from an unclocked arrival at 0.
+At SS the check reads the flow's SPEF. At TT and FF it extracts the routed
+database again with the same rules, which checks the single SPEF as well.
+The setup value of an input is the data delay less the capture clock latency
+plus the setup time, worst over all its endpoints, and the hold value is the
+latency less the data delay plus the hold time. On the views of run R06 the
+largest difference over the 2,256 values of each corner was 0.0002 ps. The
+limit of 1 ps stays far below the smallest fault of interest: a view written
+with the derates differs by about 20 ps at SS, and the FF view read as SS by
+up to 266 ps. The whole check takes about 12 minutes on two threads.
+
+Not checked
+===========
+
+The views have not been read into a chip top level, so the chip's own
+timing, DRC and LVS with the block in place are not run. ATPG was not run,
+so the stuck-at coverage of the chains is unknown. The scan chains are only
+shown to shift end to end in simulation (``scripts/scan_shift_check``). The
+IR drop assumes the bump plan above, and it must be run again with the
+chip's bump map. The SRAMs have a typical view only, so their timing at SS
+and FF, and the power that the IR check uses, are estimates.

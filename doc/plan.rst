@@ -1004,8 +1004,8 @@ Stage setup margins
 Each stage of the flow has a setup margin, which is the most slack that the
 next stage may lose. The flow repairs setup to that margin at the end of each
 stage, so the final database meets timing when every stage keeps its loss
-within the margin before it. The margins are given for ``core_clk`` and are
-the flow's settings. Hold is repaired to a margin of 10 ps at every stage
+within the margin before it. The margins are the flow's defaults, and the
+flow applies each one to every clock. Hold is repaired to a margin of 10 ps at every stage
 that repairs hold, in the ECO with 10 ps of setup kept, because a hold
 repair at 15 ps there put delay cells on port paths that then missed setup
 once routed (runs R04 and R05). The placement margin was 50 ps until run
@@ -1037,8 +1037,12 @@ R03 lost 57.4 ps from placement to the clock tree.
      - Extracted parasitics in place of estimates
 
 The 20 ps of the global route stage is the RC correlation target of the
-Celery-HSUM requirements (section Targets). The losses are measured on the
-final database, and no full run has reached it yet.
+Celery-HSUM requirements (section Targets). ``make stage-margins`` measures
+the losses on the databases of the run that gave the final database, and
+traces the 20 worst final endpoints of each clock back through every stage.
+A ``ctl_clk`` path keeps most of its 2.5 ns period, so the repair leaves it
+alone while the stream paths lose wire delay, hold delay and tree skew, and
+``ctl_clk`` exceeds the first two margins (run R08).
 
 Placed timing
 -------------
@@ -1093,6 +1097,289 @@ the split after placement). The hooks do the floorplan and macro placement,
 pins, power grid, scan swap and stitching, clock tree, repair and ECO. These
 set-up files, cell lists, RC table and stage margins become the flow's
 defaults for the next blocks.
+
+Flow defaults for the next blocks
+---------------------------------
+
+``make platform`` runs ``flow/platform/setup.tcl`` on the installed kit
+(``/opt/orfs/flow/platforms/asap7``) and writes the platform to
+``build/platform/asap7``, which a block's settings name as ``PLATFORM_DIR``.
+A next block takes the defaults by using that platform as it is, and brings
+its own floorplan, constraints and hooks. Everything in the first table is a
+default, and everything in the second belongs to this block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 58
+
+   * - Default
+     - Kept in
+     - Content and derivation
+   * - Technology set-up
+     - ``flow/platform/setup.tcl``
+     - Copies from the kit the technology LEF, the LEF, GDS and synthesis
+       maps of the RVT, LVT and SLVT cells, their Liberty at SS, TT and FF,
+       the views of the two SRAMs, the extraction rules, the DRC deck and the
+       KLayout files, and rewrites four files (see the comparison with the
+       kit below).
+   * - Platform settings
+     - ``flow/platform/config.mk``
+     - Library lists by corner (SS at 0.63 V and 100 C, TT at 0.70 V and
+       0 C, FF at 0.77 V and 25 C, as in the kit), the site, tracks,
+       signal routing on M2 to M7 with clocks from M4, the extraction and
+       check decks, and the supplies. Flops are mapped from the first Vt
+       flavour only, so that every flop has a scan twin in one library. The
+       file is read after the block's settings, so a block can set any of
+       its ``?=`` values first.
+   * - Cell lists
+     - ``flow/platform/*.txt``
+     - Dont-use, clock, hold, tie, tap and fill cells (table below).
+   * - RC table
+     - ``flow/platform/rc_table.tcl``, written by ``scripts/fit_rc.py``
+     - R and C per um of M1 to M7, and one signal and one clock value for
+       placement. They are least-squares fits to OpenRCX, with the kit's
+       rules, on the routed database named in the table's header. Layer
+       values are fitted on the global-route geometry, and a layer without
+       a usable fit (M1 here) keeps the kit's value. The vias keep the
+       kit's resistance (see the note below). The set-up appends the table
+       to the kit's ``setRC.tcl``, so it overrides the kit's values of those
+       layers and leaves every cut and M8 and M9 alone.
+   * - Stage setup margins
+     - ``flow/platform/config.mk``
+     - 100, 70, 30 and 20 ps after synthesis, placement, clock tree and
+       global route (see `Stage setup margins`_). Synthesis applies its
+       margin through the ABC period, which a block sets from its own clock
+       (900 ps here).
+   * - Hold margin
+     - ``flow/platform/config.mk``
+     - 10 ps (``HOLD_SLACK_MARGIN``) wherever the flow repairs hold. The ECO
+       repairs hold to the same 10 ps and keeps 10 ps of setup.
+   * - Vt list and order
+     - ``ASAP7_USE_VT`` in the block's settings (``flow/config.mk``)
+     - RVT, LVT, SLVT. The first flavour gives flops, clock buffers, ties,
+       taps and the synthesis maps, repair may use all three, and fill comes
+       in every flavour. A block that sets no list gets RVT alone, so a next
+       block copies this setting. SLVT stays within 35% of the cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Particular to this block
+     - Kept in
+   * - Outline, utilization and core margin
+     - ``flow/config.mk``
+   * - Macro placement, keep-outs and pin channels
+     - ``flow/macros.tcl``, halos in ``flow/config.mk``
+   * - Pins and their layers
+     - ``flow/pins.tcl``, ``IO_PLACER_H`` and ``IO_PLACER_V``
+   * - ``ctl_clk`` band
+     - ``CTL_BAND_WIDTH``
+   * - Taps, power grid and bump plan
+     - ``flow/tapcell.tcl``, ``flow/pdn.tcl``
+   * - Scan swap and stitching
+     - ``flow/scan_swap.tcl``, ``flow/scan_stitch.tcl``
+   * - Placement density and repair
+     - ``PLACE_DENSITY``, ``flow/place_repair.tcl``
+   * - Clock tree hooks and ``CTS_ARGS``
+     - ``flow/clock_tree.tcl``, ``flow/cts_repair.tcl``,
+       ``flow/port_buffers.tcl``, ``flow/useful_skew.tcl``
+   * - Global-route layers and capacities
+     - ``flow/route_layers.tcl``
+   * - M8 and M9 resistance for the grid analysis of the final report
+     - ``flow/final_rc.tcl``
+   * - ECO
+     - ``flow/eco.tcl``
+   * - Constraints for ``func`` and ``shift``
+     - ``constraints/``
+
+The cell lists name cells without their Vt suffix, and an entry is any line
+that starts with a letter. Each list is derived from the kit's own settings,
+narrowed where a run or the scan flow called for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 33 50
+
+   * - List
+     - Entries
+     - Use and derivation
+   * - ``dont_use.txt``
+     - 59 cells of sub-unit drive (``xp`` and ``x1p5`` sizes), the delay
+       cells HB1xp67 to HB4xp67, DFFHQx4 and DFFLQx4, every SDF and ICG
+       cell, in every flavour
+     - Barred in synthesis and in every repair. The kit bars the same
+       sub-unit cells (``*xp*`` and ``*x1p*``) to ease pin access and
+       congestion, and every scan flop and clock gate. We name them one by
+       one and leave out only FILLERxp5, which filler insertion alone
+       places. The delay cells are barred because synthesis used them as
+       buffers. DFFHQx4 and DFFLQx4 have no scan twin for the scan swap.
+       Scan flops and clock gates come only from the scan swap and the RTL
+       wrappers.
+   * - ``clock_cells.txt``
+     - BUFx4, BUFx6f, BUFx8, BUFx12, BUFx12f, BUFx16f, CKINVDCx8,
+       CKINVDCx12 and CKINVDCx16, first flavour
+     - The buffers become ``CTS_BUF_LIST`` and the inverters
+       ``CLOCK_INVERTERS``, which no stage reads yet. This block's
+       ``CTS_ARGS`` replaces the list with BUFx12f and a BUFx16f root
+       (run R03).
+   * - ``hold_buffers.txt``
+     - HB1xp67 to HB4xp67 and BUFx2, first flavour
+     - The kit's hold buffer is BUFx2. The clock-tree repair hook and the
+       ECO free the four delay cells for hold repair only and bar them
+       again afterwards, so the hooks and this list must name the same
+       cells.
+   * - ``tie_cells.txt``
+     - TIEHIx1 (pin H) and TIELOx1 (pin L), first flavour
+     - As in the kit.
+   * - ``tap_cells.txt``
+     - TAPCELL, first flavour
+     - Well tap, also placed as the row end cap, as in the kit.
+   * - ``fill_cells.txt``
+     - FILLERxp5, FILLER and DECAPx1 to DECAPx10 (without DECAPx2b), every
+       flavour in use
+     - As in the kit.
+
+The margins and the RC table come from this block's runs. The placement
+margin was 50 ps until run R03 lost 57.4 ps from placement to the clock
+tree. Hold was repaired to 15 ps in the ECO of runs R04 and R05, which put
+delay cells on AXI port paths that then missed setup by 14.9 and 14.8 ps
+once routed, so the margin is 10 ps. The table refitted on global-route
+lengths brought the routed block of run R05 to meet setup before the ECO,
+where run R04 had missed by 25.9 ps.
+
+Run R06 met the global-route WNS part of the RC correlation target (8.0 ps
+on ``core_clk`` and 6.1 ps on ``ctl_clk``) but had only 38.9% of 6,226 nets
+within 10%. It lost 34.0, 38.1, -9.9 and -8.0 ps on ``core_clk`` from stage
+to stage against margins of 100, 70, 30 and 20 ps. On ``ctl_clk`` it lost
+104.9 ps from synthesis to placement and 128.7 ps from placement to the
+clock tree, beyond the margins of 100 and 70 ps, with at least +857 ps of
+slack left. The figures that back the defaults are those of the closing
+run, R08, below. The 13 SRAMs are timed on ``core_clk`` with a single
+typical Liberty view, so every ``core_clk`` slack figure rests on that view
+and is an estimate. No SRAM is on ``ctl_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 21 21
+
+   * - Figure, run R08
+     - Limit
+     - ``core_clk`` (estimate)
+     - ``ctl_clk``
+   * - Slack lost from synthesis to placement
+     - 100 ps
+     - 47.6 ps
+     - 94.2 ps
+   * - Slack lost from placement to clock tree
+     - 70 ps
+     - 43.7 ps
+     - 161.9 ps (miss)
+   * - Slack lost from clock tree to global route
+     - 30 ps
+     - -13.6 ps
+     - -1.1 ps
+   * - Slack lost from global route to the final database
+     - 20 ps
+     - -2.7 ps
+     - -0.4 ps
+   * - Global-route WNS less extracted WNS
+     - 20 ps either way
+     - -2.7 ps
+     - -2.1 ps
+   * - Worst hold slack at SS and FF on the ECO database (flow's report)
+     - 0 ps
+     - +27.0 ps SS, +8.5 ps FF
+     - +36.4 ps SS, +10.0 ps FF
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure, run R08
+     - Limit
+     - Result
+   * - Nets over 20 um whose estimated wire delay is within 10% of
+       extracted (estimate in part, since nets at SRAM pins use the SRAM's
+       typical pin model)
+     - 90%
+     - 38.8% of 6,272 (miss)
+   * - Vt split of the cells of the ECO database (RVT, LVT, SLVT)
+     - SLVT at most 35%
+     - 72.5%, 7.9%, 19.6%
+
+The generated platform differs from the kit only as listed below, and
+``scripts/platform_diff.tcl`` compares the two file by file. It fails on any
+other difference, on a file that is missing and on an input it cannot read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Platform file
+     - Difference from the kit
+     - Reason, and why no rule is loosened
+   * - ``rcx_patterns.rules``, ``drc/asap7.lydrc``, ``KLayout/asap7.lyt``
+       and ``asap7.lyp``
+     - None, byte for byte
+     - Extraction, DRC and stream-out use the kit's decks.
+   * - Technology LEF, the three cell LEFs and GDS, 45 standard-cell
+       Liberty files, the two SRAM Liberty files, the nine synthesis maps
+       and ``liberty_suppressions.tcl``
+     - None, byte for byte
+     - The kit's own views. They are copied rather than linked, since some
+       kit files are links to other versions.
+   * - ``lef/fakeram_256x64.lef`` and ``lef/fakeram_256x128.lef``
+     - ``SYMMETRY X Y R90`` becomes ``SYMMETRY Y``
+     - The SRAM pins are on M4 at the left edge and must face sideways
+       into a pin channel, so only R0 and MY are allowed. This removes
+       orientations.
+   * - ``make_tracks.tcl``
+     - The tracks of Pad, M9 and M8 are removed
+     - M8 and M9 carry power only. This removes routing resources, and the
+       top routing layer stays M7 as in the kit.
+   * - ``setRC.tcl``
+     - The RC table is appended after the kit's unchanged lines
+     - Pre-route estimates follow this block's extraction. The table may
+       only set M1 to M7 and the placement values, so M8, M9 and every via
+       keep the kit's values. The extraction rules are the kit's (see the
+       note below).
+   * - ``config.mk``
+     - Replaced by ``flow/platform/config.mk``
+     - It keeps the kit's value of 25 settings (among them the decks, the
+       technology LEF, the site, the routing layers, the corner voltages and
+       temperatures and the supplies). Its dont-use list bars every cell the
+       kit bars except FILLERxp5, and DFFHQx4 and DFFLQx4 as well. It adds
+       the stage and hold margins, a clock buffer list and the slow corner
+       as the default corner, each of which only restricts or tightens. The
+       kit's defaults for pins, macro halos, placement density, taps, grid
+       and global route are left to each block's settings. They guide
+       placement and routing, and the DRC deck alone decides what is legal.
+   * - Cell lists and ``GENERATED``
+     - Only in the platform
+     - Our own lists (see above) and the generation note.
+   * - 123 kit files
+     - Not taken
+     - Kit notes, the example SDC, SRAM generator settings, the kit's
+       global-route, tap and grid scripts (every block has its own hooks),
+       another flow's settings, simulation models, SRAMs and register files
+       that we do not use, the SRAM-Vt flavour and the multi-bit flops. No
+       stage reads them, and the global-route capacities set by a block's
+       hook guide the router only, since the detailed router and the DRC
+       deck decide what is legal.
+
+Note that ``set_layer_rc`` also writes each value into the database as the
+layer's or the cut's resistance, and the kit's ``setRC.tcl`` does the same.
+OpenRCX takes its wire R and C from the rules, but it takes the resistance of
+a via from the database, because the rules hold no via model. Until run R08
+the table also set V1 to V6, so every extraction of the flow used the fitted
+via values, and each refit read back the previous table's (V1: 17.2 ohm in
+the kit, 17.50 after the fit on run R03, 17.78 in a refit on run R06). The
+fit now sets the kit's via values before it extracts, the table sets no
+via, and ``scripts/platform_diff.tcl`` refuses a table that does. The fitted
+layer resistance still reaches the database, where only the grid analysis of
+the flow's final report reads it, and the sign-off command sets its own
+layer resistance for the IR check.
 
 Targets
 =======

@@ -80,3 +80,12 @@ record of each run that decided something is beside this table.
      - 0 (global route)
      - 0 router markers, 0 DRC markers beyond stock
      - 11,968
+   * - `R08 <r08-closure.rst>`__
+     - ``2eb2dc7``, clean checkout, empty build
+     - GDS, two-round ECO, whole sign-off (SIGNOFF PASS; own checks fail on RC correlation and the ``ctl_clk`` placement-to-tree margin)
+     - -21.3 (routed), +1.3 (flow, after ECO), +0.7 (sign-off) / +838.5
+     - -84.7 (routed), 0 (after ECO)
+     - +8.3 (sign-off, worst corner)
+     - 0 (global route, 18.96% usage)
+     - 0 router markers, 0 DRC markers beyond stock
+     - 12,002

@@ -9,14 +9,25 @@ harmonics of every fundamental and reports the sums over threshold on its
 candidate stream. It is one flat block in ASAP7, built with
 OpenROAD-flow-scripts for 1.0 GHz at SS, 0.63 V and 100 C.
 
-![Routed layout of run R06 after the ECO, cells coloured by unit, SRAMs hatched](runs/images/r06-final.png)
+![Routed layout of run R08 after the ECO, cells coloured by unit, with a key to the units, the AXI and ctl bands, the SRAM roles and the pin groups](runs/images/r08-final.png)
 
-The sign-off command gives SIGNOFF PASS on run R06 (commit `d6d4b85`), with
-every check of both modes at SS, TT and FF. The block is still not signed off,
-because two of the project's own checks fail: RC correlation (38.9% of nets
-within 10% against 90%) and the stage margins of `ctl_clk`, which loses more
-than its margins while keeping at least +857 ps of slack. Both stand in
-`signoff/pending` with their figures and causes.
+The figures below come from run R08 (`runs/r08-closure.rst`), a `make
+signoff` from a clean checkout of commit `2eb2dc7` with an empty `build/`,
+every stage on 8 threads. The sign-off command gives SIGNOFF PASS on it, with
+every check of both modes at SS, TT and FF. **The block is not signed off**,
+because two of the project's own checks miss after three attempts each. Both
+stand in `signoff/pending` with their best figure and cause:
+
+* RC correlation: 38.8% of nets over 20 um have an estimated wire delay
+  within 10% of extracted, against 90%. Guide length and layer mix match
+  the routing to within 1 to 5%. The miss is coupling, about half of each
+  net's capacitance, which follows its neighbours and which one value per
+  layer cannot carry. The global-route WNS part passes (2.7 ps).
+* Stage margins of `ctl_clk`: 161.9 ps lost from placement to the clock
+  tree against a margin of 70 ps. The stream paths keep more than 830 ps of
+  their 2.5 ns period, so the repair leaves them alone while they take a
+  hold delay cell, wire delay along the ctl band and tree skew. `core_clk`
+  keeps every margin.
 
 The RTL is frozen at commit `4c90d37`: 75,005 synthesized cells, 9,900.6 um2
 of standard cells and 9,831 um2 of SRAM outlines, which at 53% starting
@@ -26,34 +37,34 @@ review or a failing test.
 
 ## Targets and results
 
-Figures come from run R06 (`runs/r06-signoff.rst`, commit `d6d4b85`, RTL of
-`4c90d37`), except where another run is named. `runs/signoff.csv` holds the
-recorded sign-off figures.
+Figures come from run R08 unless another run is named. `runs/signoff.csv`
+holds the figures that R08's sign-off recorded.
 
 | target | required | measured | from |
 |---|---|---|---|
-| `core_clk` setup at SS, 0.63 V, 100 C | 1.0 GHz, no negative slack | +1.7 ps (sign-off, worst of func and shift at all corners) | R06 |
-| `ctl_clk` setup | 400 MHz | +872.3 ps (flow) | R06 |
-| hold at SS, TT and FF | met | +7.6 ps (sign-off) | R06 |
-| shift mode | met | met (sign-off) | R06 |
-| placed timing before routing | within 5% of the period | +19.7 ps after placement, -8.5 ps at global route | R06 |
+| `core_clk` setup at SS, 0.63 V, 100 C | 1.0 GHz, no negative slack | +0.7 ps (sign-off, worst of func and shift at all corners) | R08 |
+| `ctl_clk` setup | 400 MHz | +838.5 ps (flow) | R08 |
+| hold at SS, TT and FF | met | +8.3 ps (sign-off) | R08 |
+| shift mode | met | met (sign-off) | R08 |
+| placed timing before routing | within 5% of the period | +6.1 ps after placement, -24.0 ps at global route, -21.3 ps routed, closed by the ECO | R08 |
 | cells | about 50,000 | 75,005 at LANES 4 (87,752 at LANES 6) | R01, R04 |
 | correlator lanes | 4 to 8 | 4 | R01 |
-| SRAMs | 13 | 12 `fakeram_256x64`, 1 `fakeram_256x128` | R06 |
-| starting utilization | 53% | 53.0% (56% placed) | R06 |
-| outline | 3:2 rectangle | die 240.475 x 161.765 um, core 236.142 x 157.41 um | R04 to R06 |
-| SLVT share | at most 35% of cells | 19.4% | R06 |
-| scan | at most 16 chains, lengths within 10% | 16 chains of 775 to 776 flops, shift check passes | R06 |
-| static IR drop | 3% per rail, fed at the bump sites | 2.07% (14.5 mV on VSS), 1.97% on VDD | R05 |
-| port registers (DR-7) | within 30 ps of their mean arrival | 26.9 ps at SS, 16.1 ps at FF | R06 |
-| clock-pin slew | at most 60 ps at TT | met (sign-off) | R06 |
-| RC correlation | 90% of nets within 10%; global-route WNS within 20 ps | 38.9% of nets (miss); 8.0 ps | R06 |
-| stage margins | each stage within its margin | `core_clk` met; `ctl_clk` lost 104.9 and 128.7 ps against 100 and 70 (miss) | R06 |
-| DRC, LVS | clean | 0 router markers, DRC 0 judged markers, LVS passes | R06 |
-| power | (report) | 95.8 mW at TT | R06 |
+| SRAMs | 13 | 12 `fakeram_256x64`, 1 `fakeram_256x128` | R08 |
+| starting utilization | 53% | 53.0% (59% after the ECO) | R08 |
+| outline | 3:2 rectangle, die area at most 38,900.5 um2 | die 240.475 x 161.765 um (38,900.4 um2), core 236.142 x 157.41 um | R08 |
+| SLVT share | at most 35% of cells | 19.7% | R08 |
+| scan | at most 16 chains, lengths within 10% | 16 chains of 775 to 776 flops, shift check passes | R08 |
+| static IR drop | 3% per rail, fed at the bump sites | 14.5 mV on VSS: 2.07% of the 0.7 V supply that the check uses with TT power, 2.30% of 0.63 V; 13.8 mV (1.97%) on VDD | R08 |
+| port registers (DR-7) | within 30 ps of their mean arrival (plan); 50 ps in sign-off | AXI port registers within 49.7 ps of their mean at SS (miss of the plan's 30 ps, not yet mended); sign-off 43.0 ps (pass) | R08 |
+| clock-pin slew | at most 60 ps at TT | 55.5 ps | R08 |
+| RC correlation | 90% of nets within 10%; global-route WNS within 20 ps | 38.8% of 6,272 nets (miss); 2.7 ps | R08 |
+| stage margins | each stage within its margin | `core_clk` met; `ctl_clk` lost 161.9 ps from placement to the tree against 70 (miss) | R08 |
+| DRC, LVS | clean | 0 router markers, 0 DRC markers beyond stock, LVS passes | R08 |
+| power | (report) | 95.9 mW at TT (estimate, typical-only SRAM model) | R08 |
 | correlator efficiency | at least 95% | 98.4% | bench `workload` |
 | harmonic efficiency | at least 95% | 97.2% | bench `workload` |
-| bench, coverage, mutants, equivalence, gate simulation | pass | pass (two mutant survivors explained in the review table) | R06 |
+| bench, coverage, mutants, equivalence, gate simulation | pass | pass (two mutant survivors explained in the review table) | R08 |
+| clean rebuild | a clean checkout gives the same block | R07 rebuilt R06 from an empty `build/` with every figure equal | R07 |
 
 ## Layout of the repository
 
@@ -66,7 +77,7 @@ recorded sign-off figures.
 | `tests/` | model tests, and `tests/cases/` with the generated bench cases |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | OpenROAD-flow-scripts settings, the platform set-up and the hook scripts |
-| `scripts/` | our own checks: floorplan targets, scan shift, four-state reset |
+| `scripts/` | our own checks: floorplan targets, scan shift, four-state reset, SLVT share, stage margins, RC correlation and its breakdown, the platform against the kit, the hand-off views |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, review table, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
