@@ -89,3 +89,12 @@ record of each run that decided something is beside this table.
      - 0 (global route, 18.96% usage)
      - 0 router markers, 0 DRC markers beyond stock
      - 12,002
+   * - `R09 <r09-release.rst>`__
+     - ``75fc25e`` (release 1.0), clean checkout on R08's build
+     - every stage up to date; whole sign-off (SIGNOFF PASS), ``--release`` (SIGNOFF PASS), views
+     - as R08
+     - as R08
+     - as R08
+     - as R08
+     - as R08
+     - as R08

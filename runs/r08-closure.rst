@@ -289,7 +289,23 @@ power 95.9 mW at TT, cell area 12,001.9 um2 and wire length 485,628 um.
 
 The trace shows the ``ctl_clk`` loss at the tree on every one of the 20
 worst endpoints (129.8 to 263.4 ps), and the worst endpoint stays the same
-from the tree to the end, a command FIFO entry gate. From synthesis to
+from the tree to the end: the enable of a command FIFO entry's clock gate,
+on the path from ``cmd_valid``. It lost 263.4 ps there, in two parts. The
+gate's clock pin lies upstream of its entry's leaves, at 70.9 ps, while the
+stream budgets count from the reference register at 212.9 ps, a command
+FIFO entry behind such a gate, so the check sees the gate's clock 142 ps
+early. The clock-tree stage's hold repair also put a delay cell on
+``cmd_valid`` (102.9 ps at SS), as it did on ``cand_ready`` in R06::
+
+   1    1.1   16.1    2.4 1315.3 v cmd_valid (in)
+                16.1    0.0 1315.3 v hold20991/A (HB4xp67_ASAP7_75t_R)
+   1    0.5   30.8  102.9 1418.2 v hold20991/Y (HB4xp67_ASAP7_75t_R)
+                15.6    0.6 2570.9 ^ commands.fifo/gen_entry[7].entry_gate.gate/CLK (ICGx1_ASAP7_75t_R)
+
+Neither part is a placement fault. The first belongs to a clock gate whose
+enable comes from a port within the cycle, and only an RTL change (the gate
+enabled from a register) would remove it. We did not make that change to
+the frozen RTL, since the path keeps 834.7 ps. From synthesis to
 placement the candidate FIFO's read pointer again lost most (113.1 ps), but
 the stage's worst slack fell by 94.2 ps only, within the margin. For
 ``core_clk`` the worst endpoints are the squarer's at every stage, and the

@@ -11,23 +11,31 @@ OpenROAD-flow-scripts for 1.0 GHz at SS, 0.63 V and 100 C.
 
 ![Routed layout of run R08 after the ECO, cells coloured by unit, with a key to the units, the AXI and ctl bands, the SRAM roles and the pin groups](runs/images/r08-final.png)
 
-The figures below come from run R08 (`runs/r08-closure.rst`), a `make
-signoff` from a clean checkout of commit `2eb2dc7` with an empty `build/`,
-every stage on 8 threads. The sign-off command gives SIGNOFF PASS on it, with
-every check of both modes at SS, TT and FF. **The block is not signed off**,
-because two of the project's own checks miss after three attempts each. Both
-stand in `signoff/pending` with their best figure and cause:
+Release 1.0 is commit `75fc25e` (run R09, `runs/r09-release.rst`). Its
+figures come from run R08 (`runs/r08-closure.rst`), a `make signoff` from a
+clean checkout of commit `2eb2dc7` with an empty `build/`, every stage on 8
+threads. Only documents and checks that no stage reads changed between the
+two, and `make signoff` on the release commit found every stage up to date
+and recorded the same figures. The sign-off command gives SIGNOFF PASS on
+R08, and `signoff run --release` gives SIGNOFF PASS on the release commit,
+with every check of both modes at SS, TT and FF. **The block is not signed
+off**, because two of the project's own checks miss, which the command does
+not judge. Both stand in `signoff/pending` with their best figure and
+cause:
 
-* RC correlation: 38.8% of nets over 20 um have an estimated wire delay
-  within 10% of extracted, against 90%. Guide length and layer mix match
-  the routing to within 1 to 5%. The miss is coupling, about half of each
-  net's capacitance, which follows its neighbours and which one value per
-  layer cannot carry. The global-route WNS part passes (2.7 ps).
+* RC correlation, after three attempts: 38.8% of nets over 20 um have an
+  estimated wire delay within 10% of extracted, against 90%. Guide length
+  and layer mix match the routing to within 1 to 5%. The miss is coupling,
+  about half of each net's capacitance, which follows its neighbours and
+  which one value per layer cannot carry. The global-route WNS part passes
+  (2.7 ps).
 * Stage margins of `ctl_clk`: 161.9 ps lost from placement to the clock
-  tree against a margin of 70 ps. The stream paths keep more than 830 ps of
-  their 2.5 ns period, so the repair leaves them alone while they take a
-  hold delay cell, wire delay along the ctl band and tree skew. `core_clk`
-  keeps every margin.
+  tree against a margin of 70 ps. The worst stream path ends on a command
+  FIFO entry's clock gate, whose clock pin arrives 142 ps before the
+  register that the stream budgets count from, and it takes a hold delay
+  cell of 103 ps. The path keeps 834.7 ps, so the repair leaves it alone,
+  and only an RTL change would remove the first part. `core_clk` keeps
+  every margin.
 
 The RTL is frozen at commit `4c90d37`: 75,005 synthesized cells, 9,900.6 um2
 of standard cells and 9,831 um2 of SRAM outlines, which at 53% starting
