@@ -210,6 +210,11 @@ estimate and the extraction share the kit's vias.
      - 0.622 / 0.876 / 1.121
      - 4.1 ps core_clk, 1.0 ps ctl_clk
 
+On R08's own routed database the breakdown gives the same picture: the
+effective capacitance carries 78.9% of the variance of the log Elmore error
+and path resistance 21.1%, and the guide length is 0.991 of the routed
+length at the median.
+
 The check fails on a bad input. With every capacitance of the table doubled::
 
    FAIL rc_wire_delay: 10.0% of 6226 nets over 20 um within 10% of extracted, 90% needed

@@ -70,33 +70,8 @@ if {[llength $long_nets] == 0} {
     exit 1
 }
 
-# Largest wire delay from the driver to any load
-# Block ports count as drivers and loads too, so nets to and from the boundary are measured.
-proc wire_delays {nets} {
-    set delays {}
-    foreach net $nets {
-        set drivers [concat [get_pins -quiet -of_objects $net -filter "direction == output"] \
-            [get_ports -quiet -of_objects $net -filter "direction == input"]]
-        if {[llength $drivers] != 1} continue
-        set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
-            [get_ports -quiet -of_objects $net -filter "direction == output"]]
-        set worst ""
-        foreach load $loads {
-            foreach edge [get_timing_edges -from $drivers -to $load] {
-                foreach property {delay_max_rise delay_max_fall} {
-                    set delay [get_property $edge $property]
-                    if {$worst eq "" || $delay > $worst} {
-                        set worst $delay
-                    }
-                }
-            }
-        }
-        if {$worst ne ""} {
-            dict set delays [get_full_name $net] $worst
-        }
-    }
-    return $delays
-}
+# Wire delay per net
+source [file join [file dirname [info script]] wire_delays.tcl]
 
 proc worst_slacks {} {
     set slacks {}
@@ -140,7 +115,7 @@ set within 0
 set unmeasured 0
 set ratios {}
 foreach net $long_nets {
-    set name [get_full_name $net]
+    set name [string map {\\ ""} [get_full_name $net]]
     if {![dict exists $extracted_delays $name] || ![dict exists $estimated_delays $name]} {
         incr unmeasured
         continue
