@@ -105,8 +105,11 @@ make ci
 
 This is what `.ci/run` calls. It runs the model tests,
 `signoff run signoff/celery_hsum.toml --only lock,design,bench,mutants,coverage`,
-the flow through global placement, `signoff run --early` on the placed
-database and `scripts/check_floorplan.tcl` on it.
+the flow through global placement (with the platform compared against the
+kit), `signoff run --early` on the placed database and
+`scripts/check_floorplan.tcl` on it. On a clean checkout of `779b939`, with
+an empty `HOME` and nothing else running, `.ci/run` took 15 minutes 19
+seconds on this machine (8 threads).
 
 Stage targets are `make platform`, `synth`, `floorplan`, `place`, `cts`,
 `grt`, `route`, `final`, `eco`, `views` and `signoff`; each stage redoes
