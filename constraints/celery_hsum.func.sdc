@@ -104,3 +104,17 @@ set_max_delay 1000 -ignore_clock_latency -from $command_words -to [get_clocks co
 set_false_path -hold -from $command_words -to [get_clocks core_clk]
 set_max_delay 1000 -ignore_clock_latency -from $candidate_words -to [get_clocks ctl_clk]
 set_false_path -hold -from $candidate_words -to [get_clocks ctl_clk]
+
+# Clock gates before the tree (flow only)
+# Ideal clocks give a clock gate's clock pin the arrival of the registers behind it, but the tree
+# reaches the gate ahead of them by the gated branch's own insertion delay: at SS about 110 ps on
+# both clocks in run R08 (78.6 ps at the ctl_clk gates against a register mean of 192.4 ps, 268.2
+# against 380.5 ps at the median core_clk gate, placement parasitics). Until the tree is built the
+# flow times each gate's enable against that earlier clock, so that synthesis and placement see
+# what the tree will cost it; the registers behind the gate keep the ideal arrival. The tree
+# stage removes both settings before it reads this file again.
+if {[info exists ::env(CELERY_FLOW_SDC)] && !([info exists ::clock_tree_built] && $::clock_tree_built)} {
+    set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+    set_clock_latency -110 [get_pins -of_objects $clock_gates -filter "name == CLK"]
+    set_clock_latency 0 [get_pins -of_objects $clock_gates -filter "name == GCLK"]
+}

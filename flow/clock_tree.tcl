@@ -3,6 +3,14 @@
 # Clock wires are estimated on M5, where the tree is routed, instead of the platform's average
 set_wire_rc -clock -layer M5
 
+# Clock gates' pre-tree latency
+# The SDC sets an estimate on each gate's clock pins until the tree is built. It would also
+# apply to the propagated clocks from here on, so it comes off before the tree.
+set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+unset_clock_latency [get_pins -of_objects $clock_gates -filter "name == CLK"]
+unset_clock_latency [get_pins -of_objects $clock_gates -filter "name == GCLK"]
+puts "clock_tree: pre-tree latency removed from [llength $clock_gates] clock gates"
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_net [[$block findBTerm core_clk] getNet]
