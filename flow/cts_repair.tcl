@@ -212,6 +212,120 @@ repair_timing_helper -setup
 # freed here for hold repair alone.
 set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 unset_dont_use $hold_cells
+
+# Hold delay behind the input port buffers
+# The hold repair puts its delay cell on the first net of a failing path that has failing loads,
+# and from an input that is the port's own net, whose only load is the port buffer. Every cell
+# behind the port is then delayed: behind cmd_valid, the command FIFO's clock gate enables, which
+# had over 130 ps of hold slack at FF, took 102.9 ps of setup at SS with the write pointer's 4 ps
+# of hold at FF (run R08). Here the flow follows each input from its port buffer through cells
+# that have one load, to the first net where some loads fail hold and some do not, and gives the
+# failing ones delay cells of their own, from the smallest up, until they meet the hold margin.
+# The repair after it then finds those paths mended.
+set hold_margin [expr {$::env(HOLD_SLACK_MARGIN)}]
+set port_delay_setup_floor 200.0
+set port_delay_cells {}
+foreach size {1 2 3 4} {
+    lappend port_delay_cells HB${size}xp67_ASAP7_75t_$::env(PRIMARY_VT_TAG)
+}
+proc pin_hold_slack {pin} {
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack eq "INF"} {
+        return 1e30
+    }
+    return $slack
+}
+set port_delays 0
+set port_delay_nets 0
+foreach port [get_ports * -filter "direction == input"] {
+    set port_net [[ord::get_db_block] findNet [get_full_name $port]]
+    if {$port_net eq "NULL" || [$port_net getSigType] ne "SIGNAL"} continue
+    set loads [$port_net getITerms]
+    if {[llength $loads] != 1} continue
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    set driver [sta::find_pin [$buffer getName]/Y]
+    if {$driver eq "NULL" || $driver eq ""} continue
+
+    # The first net with both failing and passing loads
+    set failing {}
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set net [get_nets -of_objects $driver]
+        if {$net eq ""} break
+        set failing {}
+        set passing 0
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+        foreach pin $loads {
+            if {[pin_hold_slack $pin] < $hold_margin} {
+                lappend failing $pin
+            } else {
+                incr passing
+            }
+        }
+        if {![llength $failing] || $passing} break
+        set failing {}
+        if {[llength $loads] != 1} break
+        set cell [get_cells -of_objects [lindex $loads 0]]
+        set outputs [get_pins -of_objects $cell -filter "direction == output"]
+        if {[llength $outputs] != 1 || [regexp {^(DFF|SDF|ICG|DLL|DHL|fakeram)} [get_property $cell ref_name]]} break
+        set driver [lindex $outputs 0]
+    }
+    if {![llength $failing]} continue
+
+    # The repair weighs each delay cell against setup, and this step does not, so it takes only
+    # loads with ample setup slack, such as the stream ports' (over 800 ps); the AXI ready inputs
+    # (within 30 ps) stay with the repair.
+    set setup_least 1e30
+    foreach pin $failing {
+        set setup [get_property $pin slack_max]
+        if {$setup ne "" && $setup ne "INF"} {
+            set setup_least [expr {min($setup_least, $setup)}]
+        }
+    }
+    if {$setup_least < $port_delay_setup_floor} {
+        puts [format "cts_repair: %s left to the repair, %.1f ps of setup slack on its failing loads" \
+            [get_full_name $port] $setup_least]
+        continue
+    }
+
+    # insert_buffer may add a number to the name given, so each delay cell is found as the
+    # driver of the failing loads.
+    set chain 0
+    set worst -1e30
+    while {$chain < 4} {
+        set name port_hold_${port_delay_nets}_$chain
+        insert_buffer -buffer_cell [lindex $port_delay_cells 0] -net [get_nets -of_objects [lindex $failing 0]] \
+            -load_pins $failing -buffer_name $name -net_name $name
+        incr chain
+        set delay_inst [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $failing 0]] \
+            -filter "direction == output"]]
+        foreach cell $port_delay_cells {
+            if {[get_property $delay_inst ref_name] ne $cell} {
+                replace_cell $delay_inst [lindex [get_lib_cells */$cell] 0]
+            }
+            estimate_parasitics -placement
+            set worst 1e30
+            set setup_now 1e30
+            foreach pin $failing {
+                set worst [expr {min($worst, [pin_hold_slack $pin])}]
+                set setup [get_property $pin slack_max]
+                if {$setup ne "" && $setup ne "INF"} {
+                    set setup_now [expr {min($setup_now, $setup)}]
+                }
+            }
+            # Half the floor is the least setup slack that a delay cell may leave
+            if {$worst >= $hold_margin || $setup_now < $port_delay_setup_floor / 2} break
+        }
+        if {$worst >= $hold_margin || $setup_now < $port_delay_setup_floor / 2} break
+    }
+    puts [format "cts_repair: %s: %d of %d loads of %s behind %d delay cells, worst hold slack %.1f ps" \
+        [get_full_name $port] [llength $failing] [expr {[llength $failing] + $passing}] [get_full_name $net] \
+        $chain $worst]
+    incr port_delays $chain
+    incr port_delay_nets
+}
+puts "cts_repair: $port_delays delay cells on $port_delay_nets nets behind input ports"
+
 repair_timing_helper -hold
 set_dont_use $hold_cells
 
