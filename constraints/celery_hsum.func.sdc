@@ -107,14 +107,16 @@ set_false_path -hold -from $candidate_words -to [get_clocks ctl_clk]
 
 # Clock gates before the tree (flow only)
 # Ideal clocks give a clock gate's clock pin the arrival of the registers behind it, but the tree
-# reaches the gate ahead of them by the gated branch's own insertion delay: at SS about 110 ps on
-# both clocks in run R08 (78.6 ps at the ctl_clk gates against a register mean of 192.4 ps, 268.2
-# against 380.5 ps at the median core_clk gate, placement parasitics). Until the tree is built the
-# flow times each gate's enable against that earlier clock, so that synthesis and placement see
-# what the tree will cost it; the registers behind the gate keep the ideal arrival. The tree
-# stage removes both settings before it reads this file again.
+# reaches the gate ahead of them by the gated branch's own insertion delay. With the 5% derates
+# (late at the launching registers, early at the gate) a gate enable's check saw its clock 141.3
+# ps ahead of the stream budgets' reference register at SS in run R10 (142 ps in run R08), and
+# the median core_clk gate sits 112 ps ahead of the core_clk register mean before derates, about
+# 144 ps with them (run R08, placement parasitics). Until the tree is built the flow times each
+# gate's enable against a clock 140 ps early, so that synthesis and placement see what the tree
+# will cost it; the registers behind the gate keep the ideal arrival. The tree stage removes both
+# settings before it reads this file again.
 if {[info exists ::env(CELERY_FLOW_SDC)] && !([info exists ::clock_tree_built] && $::clock_tree_built)} {
     set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
-    set_clock_latency -110 [get_pins -of_objects $clock_gates -filter "name == CLK"]
+    set_clock_latency -140 [get_pins -of_objects $clock_gates -filter "name == CLK"]
     set_clock_latency 0 [get_pins -of_objects $clock_gates -filter "name == GCLK"]
 }
