@@ -555,6 +555,32 @@ leaves (run R04).
 Every register bank of 16 bits or more with a load enable sits behind a
 ``clock_gate`` (an ICG cell, with its SE pin tied to ``scan_en``).
 
+The tree reaches a clock gate ahead of the registers behind it, by the gated
+branch's own insertion delay, so a gate enable has that much less of the
+cycle than ideal clocks give it. With the 5% derates the check saw a command
+FIFO gate's clock 141.3 ps ahead of the stream budgets' reference register
+at SS (run R10), and the median ``core_clk`` gate is about 144 ps ahead of
+the register mean (run R08). Until the tree is built the flow therefore
+times every gate enable against a clock 140 ps early (the flow part of the
+``func`` SDC), so that synthesis and placement see and repair what the tree
+will cost it. The clock-tree stage removes that latency before it builds the
+tree. The sign-off SDC has no such setting.
+
+The stream inputs have a hold budget of 0 ns at the reference register,
+and with the derates, the 8 ps hold uncertainty and the flow's 10 ps hold
+margin, a register that the tree clocks a few ps after the reference at FF
+needs a delay cell on its input path. The clock-tree stage's hold repair
+puts its delay on the first net of a failing path with a failing load, which
+from an input is the port's own net, so every cell behind the port buffer
+was delayed: in run R08 an HB4 on ``cmd_valid`` (102.9 ps at SS) cost the
+command FIFO's gate enables 86.3 ps of setup at SS for 4 ps of hold at FF on
+the write pointer.
+The stage now first follows each input from its port buffer through cells
+with one load to the first net where some loads fail hold and some do not,
+and gives the failing ones the smallest delay cells that meet the margin,
+where they keep more than 200 ps of setup. The AXI ready inputs, within 35
+ps of setup, stay with the repair.
+
 Crossings
 ---------
 
@@ -1184,6 +1210,10 @@ default, and everything in the second belongs to this block.
    * - Clock tree hooks and ``CTS_ARGS``
      - ``flow/clock_tree.tcl``, ``flow/cts_repair.tcl``,
        ``flow/port_buffers.tcl``, ``flow/useful_skew.tcl``
+   * - Clock gates' lead before the tree (140 ps) and the stream ports'
+       hold delay behind the port buffer
+     - The flow part of ``constraints/celery_hsum.func.sdc`` (removed in
+       ``flow/clock_tree.tcl``), ``flow/cts_repair.tcl``
    * - Global-route layers and capacities
      - ``flow/route_layers.tcl``
    * - M8 and M9 resistance for the grid analysis of the final report

@@ -217,11 +217,11 @@ unset_dont_use $hold_cells
 # The hold repair puts its delay cell on the first net of a failing path that has failing loads,
 # and from an input that is the port's own net, whose only load is the port buffer. Every cell
 # behind the port is then delayed: behind cmd_valid, the command FIFO's clock gate enables, which
-# had over 130 ps of hold slack at FF, took 102.9 ps of setup at SS with the write pointer's 4 ps
-# of hold at FF (run R08). Here the flow follows each input from its port buffer through cells
-# that have one load, to the first net where some loads fail hold and some do not, and gives the
-# failing ones delay cells of their own, from the smallest up, until they meet the hold margin.
-# The repair after it then finds those paths mended.
+# had over 130 ps of hold slack at FF, lost 86.3 ps of setup at SS to an HB4 (102.9 ps) for the
+# write pointer's 4 ps of hold at FF (run R08). Here the flow follows each input from its port
+# buffer through cells that have one load, to the first net where some loads fail hold and some
+# do not, and gives the failing ones delay cells of their own, from the smallest up, until they
+# meet the hold margin. The repair after it then finds those paths mended.
 set hold_margin [expr {$::env(HOLD_SLACK_MARGIN)}]
 set port_delay_setup_floor 200.0
 set port_delay_cells {}
