@@ -204,6 +204,19 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Useful skew on the built tree
+# The squarer's capture registers sit on early leaves, and sizing alone cannot give their paths
+# back what the tree takes: with the clock gates' lead estimated before the tree, core_clk lost
+# 69.9 and 80.3 ps on them from placement to the tree (runs R10 and R11), which the routed
+# database then left to the ECO's useful skew. Ahead of setup repair, each register that misses
+# setup is clocked later by what it lacks of the stage margin, with the ECO's procedure, where
+# its own outgoing paths have room. The port registers are left alone, since the port budgets
+# count from their mean arrival.
+source [file join [file dirname [info script]] useful_skew.tcl]
+useful_skew cts $::env(SETUP_SLACK_MARGIN) $port_registers
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+
 # Setup repair to the stage margin
 repair_timing_helper -setup
 

@@ -3,7 +3,8 @@
 # A register that misses setup is clocked later, by what it lacks of the target slack, when its own
 # outgoing paths have room, behind one or two BUFx4f on its leaf. Sizing alone leaves the power unit's squarer paths short,
 # because their capture registers sit on early leaves of the tree (runs R04 and R06).
-proc useful_skew {prefix target} {
+# Registers named in skip (a dict of cell names) are left alone.
+proc useful_skew {prefix target {skip {}}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set failing {}
@@ -16,7 +17,7 @@ proc useful_skew {prefix target} {
     foreach item $failing {
         lassign $item pin slack
         set inst [[sta::sta_to_db_pin $pin] getInst]
-        if {$inst eq "NULL"} continue
+        if {$inst eq "NULL" || [dict exists $skip [get_full_name [get_cells -of_objects $pin]]]} continue
         set clock_pin [$inst findITerm CLK]
         if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || $clock_pin eq "NULL"} continue
         set leaf [$clock_pin getNet]
