@@ -98,8 +98,11 @@ by the plusarg that selects them.
        synchronizer's first flop, 67 ps late). Run R08 missed the 30 ps:
        one AXI port register arrives 39.3 ps after the mean of all
        registers and 49.7 ps from the port registers' own mean at SS. Its
-       setup and sign-off's port skew (43.0 ps against 50) pass, and the
-       miss stays open
+       setup and sign-off's port skew (43.0 ps against 50) passed. Run R12
+       met it again: the AXI port registers lie within 22.7 ps of their
+       own mean at SS on the ECO database (from -9.4 to 22.3 ps about the
+       mean of all registers), and sign-off's port skew is 36.9 ps. No
+       change aimed at it; it varies from run to run with the tree
    * - DR-8
      - With 96 reads outstanding and 170 cycles of latency, plus three or
        four cycles of our own registers, the refill reaches 96/174 = 0.55

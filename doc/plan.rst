@@ -550,7 +550,11 @@ round's extracted result. Each round may clock a capture register that
 misses setup later, behind one or two buffers on its leaf, when the
 register's own outgoing paths keep 10 ps beyond that delay. This is how the
 squarer paths of the power unit close, whose capture registers sit on early
-leaves (run R04).
+leaves (run R04). The clock-tree stage runs the same procedure ahead of its
+setup repair, with its margin of 30 ps as the target and the port registers
+left alone: in run R12 it clocked 58 registers on 19 leaves later, and the
+stage ended at -8.5 ps where run R11 had ended at -35.4 ps on the same
+placement, so that the routed database missed on one endpoint only.
 
 Every register bank of 16 bits or more with a load enable sits behind a
 ``clock_gate`` (an ICG cell, with its SE pin tied to ``scan_en``).
@@ -1067,8 +1071,12 @@ Celery-HSUM requirements (section Targets). ``make stage-margins`` measures
 the losses on the databases of the run that gave the final database, and
 traces the 20 worst final endpoints of each clock back through every stage.
 A ``ctl_clk`` path keeps most of its 2.5 ns period, so the repair leaves it
-alone while the stream paths lose wire delay, hold delay and tree skew, and
-``ctl_clk`` exceeds the first two margins (run R08).
+alone while the stream paths lose wire delay, hold delay and tree skew.
+``ctl_clk`` exceeded the placement margin until run R12 (161.9 ps in run
+R08), on a command FIFO gate enable whose clock the tree brings early and
+whose input took a hold delay at the port. With the gates' lead estimated
+before the tree, the hold delay behind the port buffer and useful skew on
+the built tree (see Clocking), both clocks keep every margin (run R12).
 
 Placed timing
 -------------
@@ -1284,59 +1292,59 @@ within 10%. It lost 34.0, 38.1, -9.9 and -8.0 ps on ``core_clk`` from stage
 to stage against margins of 100, 70, 30 and 20 ps. On ``ctl_clk`` it lost
 104.9 ps from synthesis to placement and 128.7 ps from placement to the
 clock tree, beyond the margins of 100 and 70 ps, with at least +857 ps of
-slack left. The figures that back the defaults are those of the closing
-run, R08, below. The 13 SRAMs are timed on ``core_clk`` with a single
-typical Liberty view, so every ``core_clk`` slack figure rests on that view
+slack left. Run R08 lost 161.9 ps on ``ctl_clk`` from placement to the
+tree. The figures that back the defaults are those of run R12, below. The
+13 SRAMs are timed on ``core_clk`` with a single typical Liberty view, so every ``core_clk`` slack figure rests on that view
 and is an estimate. No SRAM is on ``ctl_clk``.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 18 21 21
 
-   * - Figure, run R08
+   * - Figure, run R12
      - Limit
      - ``core_clk`` (estimate)
      - ``ctl_clk``
    * - Slack lost from synthesis to placement
      - 100 ps
-     - 47.6 ps
-     - 94.2 ps
+     - 37.3 ps
+     - 61.1 ps
    * - Slack lost from placement to clock tree
      - 70 ps
-     - 43.7 ps
-     - 161.9 ps (miss)
+     - 43.8 ps
+     - 38.0 ps
    * - Slack lost from clock tree to global route
      - 30 ps
-     - -13.6 ps
-     - -1.1 ps
+     - -12.0 ps
+     - -1.6 ps
    * - Slack lost from global route to the final database
      - 20 ps
-     - -2.7 ps
-     - -0.4 ps
+     - -1.8 ps
+     - -0.2 ps
    * - Global-route WNS less extracted WNS
      - 20 ps either way
-     - -2.7 ps
-     - -2.1 ps
-   * - Worst hold slack at SS and FF on the ECO database (flow's report)
+     - -1.8 ps
+     - 0.9 ps
+   * - Worst hold slack at FF on the ECO database (flow's report)
      - 0 ps
-     - +27.0 ps SS, +8.5 ps FF
-     - +36.4 ps SS, +10.0 ps FF
+     - +4.9 ps
+     - +7.9 ps
 
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Figure, run R08
+   * - Figure, run R12
      - Limit
      - Result
    * - Nets over 20 um whose estimated wire delay is within 10% of
        extracted (estimate in part, since nets at SRAM pins use the SRAM's
        typical pin model)
      - 90%
-     - 38.8% of 6,272 (miss)
-   * - Vt split of the cells of the ECO database (RVT, LVT, SLVT)
+     - 38.4% of 6,173 (miss)
+   * - Vt split of the cells of the routed database (RVT, LVT, SLVT)
      - SLVT at most 35%
-     - 72.5%, 7.9%, 19.6%
+     - 72.9%, 7.8%, 19.3%
 
 The generated platform differs from the kit only as listed below, and
 ``scripts/platform_diff.tcl`` compares the two file by file. It fails on any

@@ -98,3 +98,39 @@ record of each run that decided something is beside this table.
      - as R08
      - as R08
      - as R08
+   * - `R10 <r10-gate-lead.rst>`__
+     - ``bcccaac`` clean checkout, empty build, to placement; ``12c9e23`` from the tree
+     - ECO, first round (stopped)
+     - -58.0 (tree, stage check), -31.2 (routed), -5.2 (after the ECO's first round) / +914.2 (tree)
+     - -382.9 (routed)
+     - not signed off
+     - not recorded
+     - not run
+     - not recorded
+   * - `R11 <r11-gate-lead-140.rst>`__
+     - ``a222c06`` clean checkout, empty build, to placement; ``955bd51`` from the tree
+     - detailed routing (stopped)
+     - -35.4 (tree, flow), -41.7 (global route) / +914.7 (tree)
+     - -476.5 (tree, flow)
+     - not signed off
+     - not recorded
+     - not run
+     - not recorded
+   * - `R12 <r12-tree-skew.rst>`__
+     - ``1c53ad6`` clean checkout on R11's build (from the tree)
+     - GDS, ECO, whole sign-off (SIGNOFF PASS; own checks fail on RC correlation only)
+     - -13.6 (routed), +1.0 (flow, after ECO), +3.2 (sign-off) / +916.5
+     - -13.6 (routed), 0 (after ECO)
+     - +9.0 (sign-off, worst corner)
+     - 0 (global route, 18.97% usage)
+     - 0 router markers, 0 DRC markers beyond stock
+     - 11,971
+   * - `R13 <r13-clean-rebuild.rst>`__
+     - ``1c53ad6``, clean checkout, empty build
+     - GDS, ECO, whole sign-off (SIGNOFF PASS; own checks fail on RC correlation only)
+     - as R12 (the same databases)
+     - as R12
+     - as R12
+     - as R12
+     - as R12
+     - as R12

@@ -9,33 +9,30 @@ harmonics of every fundamental and reports the sums over threshold on its
 candidate stream. It is one flat block in ASAP7, built with
 OpenROAD-flow-scripts for 1.0 GHz at SS, 0.63 V and 100 C.
 
-![Routed layout of run R08 after the ECO, cells coloured by unit, with a key to the units, the AXI and ctl bands, the SRAM roles and the pin groups](runs/images/r08-final.png)
+![Routed layout of runs R12 and R13 after the ECO, cells coloured by unit, with a key to the units, the AXI and ctl bands, the SRAM roles and the pin groups](runs/images/r12-final.png)
 
-Release 1.0 is commit `75fc25e` (run R09, `runs/r09-release.rst`). Its
-figures come from run R08 (`runs/r08-closure.rst`), a `make signoff` from a
-clean checkout of commit `2eb2dc7` with an empty `build/`, every stage on 8
-threads. Only documents and checks that no stage reads changed between the
-two, and `make signoff` on the release commit found every stage up to date
-and recorded the same figures. The sign-off command gives SIGNOFF PASS on
-R08, and `signoff run --release` gives SIGNOFF PASS on the release commit,
-with every check of both modes at SS, TT and FF. **The block is not signed
-off**, because two of the project's own checks miss, which the command does
-not judge. Both stand in `signoff/pending` with their best figure and
-cause:
+Release 1.0 is commit `75fc25e` (run R09, `runs/r09-release.rst`), whose
+figures came from run R08. The figures below come from run R13
+(`runs/r13-clean-rebuild.rst`), a `make signoff` from a clean checkout of
+commit `1c53ad6` with an empty `build/`, every stage on 7 threads. It
+reproduced run R12 (`runs/r12-tree-skew.rst`, the same commit on the build
+of run R11) exactly: the same ECO database and the same `runs/signoff.csv`.
+Since release 1.0 the flow times clock gate enables against an estimate of
+the gate's early clock before the tree, puts the stream ports' hold delay
+behind the port buffer, and clocks the registers that miss setup on the
+built tree later ahead of repair (runs R10 to R12). The sign-off command
+gives SIGNOFF PASS on R13, with every check of both modes at SS, TT and FF,
+and the stage margins of both clocks now pass.
+**The block is not signed off**, because one of the project's own checks
+misses, which the command does not judge. It stands in `signoff/pending`
+with its best figure and cause:
 
-* RC correlation, after three attempts: 38.8% of nets over 20 um have an
+* RC correlation, after three attempts: 38.4% of nets over 20 um have an
   estimated wire delay within 10% of extracted, against 90%. Guide length
   and layer mix match the routing to within 1 to 5%. The miss is coupling,
   about half of each net's capacitance, which follows its neighbours and
   which one value per layer cannot carry. The global-route WNS part passes
-  (2.7 ps).
-* Stage margins of `ctl_clk`: 161.9 ps lost from placement to the clock
-  tree against a margin of 70 ps. The worst stream path ends on a command
-  FIFO entry's clock gate, whose clock pin arrives 142 ps before the
-  register that the stream budgets count from, and it takes a hold delay
-  cell of 103 ps. The path keeps 834.7 ps, so the repair leaves it alone,
-  and only an RTL change would remove the first part. `core_clk` keeps
-  every margin.
+  (1.8 ps).
 
 The RTL is frozen at commit `4c90d37`: 75,005 synthesized cells, 9,900.6 um2
 of standard cells and 9,831 um2 of SRAM outlines, which at 53% starting
@@ -45,33 +42,33 @@ review or a failing test.
 
 ## Targets and results
 
-Figures come from run R08 unless another run is named. `runs/signoff.csv`
-holds the figures that R08's sign-off recorded.
+Figures come from run R13 (equal to R12) unless another run is named.
+`runs/signoff.csv` holds the figures that R13's sign-off recorded.
 
 | target | required | measured | from |
 |---|---|---|---|
-| `core_clk` setup at SS, 0.63 V, 100 C | 1.0 GHz, no negative slack | +0.7 ps (sign-off, worst of func and shift at all corners) | R08 |
-| `ctl_clk` setup | 400 MHz | +838.5 ps (flow) | R08 |
-| hold at SS, TT and FF | met | +8.3 ps (sign-off) | R08 |
-| shift mode | met | met (sign-off) | R08 |
-| placed timing before routing | within 5% of the period | +6.1 ps after placement, -24.0 ps at global route, -21.3 ps routed, closed by the ECO | R08 |
+| `core_clk` setup at SS, 0.63 V, 100 C | 1.0 GHz, no negative slack | +3.2 ps (sign-off, worst of func and shift at all corners) | R13 |
+| `ctl_clk` setup | 400 MHz | +918.6 ps (flow, after the ECO) | R13 |
+| hold at SS, TT and FF | met | +9.0 ps (sign-off) | R13 |
+| shift mode | met | met (sign-off) | R13 |
+| placed timing before routing | within 5% of the period | +16.4 ps after placement, -8.5 ps after the tree, -15.4 ps at global route, -13.6 ps routed on one endpoint, closed by the ECO | R13 |
 | cells | about 50,000 | 75,005 at LANES 4 (87,752 at LANES 6) | R01, R04 |
 | correlator lanes | 4 to 8 | 4 | R01 |
-| SRAMs | 13 | 12 `fakeram_256x64`, 1 `fakeram_256x128` | R08 |
-| starting utilization | 53% | 53.0% (59% after the ECO) | R08 |
-| outline | 3:2 rectangle, die area at most 38,900.5 um2 | die 240.475 x 161.765 um (38,900.4 um2), core 236.142 x 157.41 um | R08 |
-| SLVT share | at most 35% of cells | 19.7% | R08 |
-| scan | at most 16 chains, lengths within 10% | 16 chains of 775 to 776 flops, shift check passes | R08 |
-| static IR drop | 3% per rail, fed at the bump sites | 14.5 mV on VSS: 2.07% of the 0.7 V supply that the check uses with TT power, 2.30% of 0.63 V; 13.8 mV (1.97%) on VDD | R08 |
-| port registers (DR-7) | within 30 ps of their mean arrival (plan); 50 ps in sign-off | AXI port registers within 49.7 ps of their mean at SS (miss of the plan's 30 ps, not yet mended); sign-off 43.0 ps (pass) | R08 |
-| clock-pin slew | at most 60 ps at TT | 55.5 ps | R08 |
-| RC correlation | 90% of nets within 10%; global-route WNS within 20 ps | 38.8% of 6,272 nets (miss); 2.7 ps | R08 |
-| stage margins | each stage within its margin | `core_clk` met; `ctl_clk` lost 161.9 ps from placement to the tree against 70 (miss) | R08 |
-| DRC, LVS | clean | 0 router markers, 0 DRC markers beyond stock, LVS passes | R08 |
-| power | (report) | 95.9 mW at TT (estimate, typical-only SRAM model) | R08 |
+| SRAMs | 13 | 12 `fakeram_256x64`, 1 `fakeram_256x128` | R13 |
+| starting utilization | 53% | 53.1% (59% after the ECO) | R13 |
+| outline | 3:2 rectangle, die area at most 38,900.5 um2 | die 240.475 x 161.765 um (38,900.4 um2), core 236.142 x 157.41 um | R13 |
+| SLVT share | at most 35% of cells | 19.3% | R13 |
+| scan | at most 16 chains, lengths within 10% | 16 chains of 775 to 776 flops, shift check passes | R13 |
+| static IR drop | 3% per rail, fed at the bump sites | 14.5 mV on VSS: 2.07% of the 0.7 V supply that the check uses with TT power, 2.30% of 0.63 V; 13.8 mV (1.97%) on VDD | R13 |
+| port registers (DR-7) | within 30 ps of their mean arrival (plan); 50 ps in sign-off | AXI port registers within 22.7 ps of their mean at SS (49.7 ps in R08); sign-off 36.9 ps (pass) | R13 |
+| clock-pin slew | at most 60 ps at TT | 51.9 ps | R13 |
+| RC correlation | 90% of nets within 10%; global-route WNS within 20 ps | 38.4% of 6,173 nets (miss); 1.8 ps | R13 |
+| stage margins | each stage within its margin | met on both clocks: `core_clk` lost 37.3, 43.8, -12.0 and -1.8 ps, `ctl_clk` 61.1, 38.0, -1.6 and -0.2 ps, against 100, 70, 30 and 20 | R13 |
+| DRC, LVS | clean | 0 router markers, 0 DRC markers beyond stock, LVS passes | R13 |
+| power | (report) | 95.8 mW at TT (estimate, typical-only SRAM model) | R13 |
 | correlator efficiency | at least 95% | 98.4% | bench `workload` |
 | harmonic efficiency | at least 95% | 97.2% | bench `workload` |
-| bench, coverage, mutants, equivalence, gate simulation | pass | pass (two mutant survivors explained in the review table) | R08 |
+| bench, coverage, mutants, equivalence, gate simulation | pass | pass (two mutant survivors explained in the review table) | R13 |
 | clean rebuild | a clean checkout gives the same block | R07 rebuilt R06 from an empty `build/` with every figure equal | R07 |
 
 ## Layout of the repository
