@@ -104,9 +104,9 @@ This is what `.ci/run` calls. It runs the model tests,
 `signoff run signoff/celery_hsum.toml --only lock,design,bench,mutants,coverage`,
 the flow through global placement (with the platform compared against the
 kit), `signoff run --early` on the placed database and
-`scripts/check_floorplan.tcl` on it. On a clean checkout of `779b939`, with
-an empty `HOME` and nothing else running, `.ci/run` took 15 minutes 19
-seconds on this machine (8 threads).
+`scripts/check_floorplan.tcl` on it. On a clean checkout of `07ef784`, with
+an empty `HOME`, `.ci/run` took 14 minutes 36 seconds on this machine (8
+threads), with nothing else running.
 
 Stage targets are `make platform`, `synth`, `floorplan`, `place`, `cts`,
 `grt`, `route`, `final`, `eco`, `views` and `signoff`; each stage redoes
