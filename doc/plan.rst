@@ -765,6 +765,83 @@ present grid drops 13.8 mV on VDD and 14.5 mV on VSS on the same database
    * - Rails to the cell pins
      - 1.9 mV
 
+Spare cells
+===========
+
+The block carries spare-cell groups, so that a functional fix found after
+the base layers are made can be done in the metal layers alone. A late fix in
+this block is most likely a comparator or a mux in the harmonic summer or
+the parser, a changed field on the candidate path, or one or two more state
+bits in the sequencer or the AXI master. Each group therefore holds a small
+mix of the cells that such fixes are made of, in RVT (the first flavour,
+whose flops and clock buffers the design uses throughout):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Cell
+     - Count
+     - Use in a fix
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - Decode and enable terms
+   * - ``AND2x2``, ``OR2x2``
+     - 1 each
+     - Terms that must keep their polarity
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - Compare and select logic in one stage
+   * - ``INVx2``
+     - 2
+     - Polarity, and the select of the mux
+   * - ``AO22x1``
+     - 1
+     - Two-input mux with one inverter, because ASAP7 has no mux cell
+   * - ``XOR2x1``
+     - 1
+     - Equality and parity bits of a comparator
+   * - ``BUFx4``
+     - 1
+     - Repeats a long new wire
+   * - ``DFFHQNx1``
+     - 2
+     - New state bits, without scan
+   * - ``TIELOx1``
+     - 2
+     - Hold the inputs of each half of the group low
+
+A group is 19 cells in one row, 8.3 um long and 2.25 um2. Every input is
+tied low through the group's own tie cells (20 and 19 loads), every output
+is left open, and the two flops take no clock from the tree and join no scan
+chain, so a group draws only leakage and never toggles. A fix cuts the tie
+wire at the inputs it uses and routes to them in metal.
+
+The groups are placed by ``flow/spare_cells.tcl`` after global placement and
+before timing repair. It places them by query: each register gets a radius
+of 15 um in the command FIFO, the parser, the sequencer, the AXI master, the
+reset control, the correlator's control, the strip banks, the harmonic sum
+and the candidate FIFO, and of 24 um elsewhere (lanes, window, power unit and
+packer), and each new group goes to the nearest free row stretch of the
+register that is worst served so far, until every register lies within its
+radius. Groups stay out of the SRAM keep-outs (the rows end there), the soft
+blockages over the pin channels, the tap cells and the stretches of the
+``ctl_clk`` band beside the ``cmd`` and ``cand`` ports (2 um past the first
+and last pin of each), where the stream paths run. A command FIFO register
+in that stretch falls back to the 24 um radius. The groups are then fixed,
+and the gates and tie cells are also marked dont_touch, so that no later
+stage moves, sizes or buffers them. The flops are not marked, because a
+dont_touch flop stops the tree builder.
+
+On this floorplan the hook places 59 groups (1,121 cells, 132.5 um2), 1.2%
+of the standard-cell area at placement and 1.1% after routing. After
+detailed placement every register lies within 24 um of a group but two,
+which stand 24.0 and 28.4 um away (a lane register and a parser register
+that was legalized into the pin channel between the west SRAM columns). The
+groups stand densest over the AXI band, the parser and sequencer, and the
+strip banks, and thinnest over the lanes. The layout picture shows each
+group as a black bar.
+
 Sizes and margins
 =================
 

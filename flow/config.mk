@@ -49,6 +49,7 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
 # Placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/spare_cells.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 export SKIP_REPORT_METRICS ?= 0
 

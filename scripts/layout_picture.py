@@ -227,6 +227,7 @@ def main():
     unit_layers = [new_layer(int(colour[1:], 16)) for _prefix, colour, _label, _heading in UNITS]
     sram_layer = new_layer(0xc0c0c0, 0x000000, 5)
     band_layer = new_layer(0x000000, 0x000000, 1, 2, 2)
+    spare_layer = new_layer(0x000000, 0xffffff, 0, 1)
     pin_layers = [new_layer(int(colour[1:], 16)) for _pattern, colour, _labels in PIN_GROUPS]
     outline_layer = new_layer(0x000000)
     backing_layer = new_layer(0xffffff)
@@ -266,9 +267,17 @@ def main():
                                               db.Point(die.right, die.top), db.Point(die.left, die.top),
                                               db.Point(die.left, die.bottom)], 400))
 
-    # Cells by unit
+    # Cells by unit, and the spare-cell groups drawn larger than life so that they show
+    spare_groups = {}
     for name, master, x, y, orient in design["cells"]:
-        top.shapes(unit_layers[unit_index(name)]).insert(placed_box(master, x, y, orient))
+        cell_box = placed_box(master, x, y, orient)
+        match = re.match(r"(spare_\d+)_", name)
+        if match:
+            spare_groups[match.group(1)] = spare_groups.get(match.group(1), db.Box()) + cell_box
+            continue
+        top.shapes(unit_layers[unit_index(name)]).insert(cell_box)
+    for group in spare_groups.values():
+        top.shapes(spare_layer).insert(group.enlarged(300, 1200))
 
     # SRAMs by role
     srams = []
@@ -358,7 +367,8 @@ def main():
             columns.append((heading, []))
         columns[-1][1].append((unit_layers[index], label))
     columns.append(("Floorplan", [(sram_layer, "SRAM, role inside"), (channel_layer, "SRAM pin channel"),
-                                  (band_layer, "AXI, ctl_clk bands"), (pin_layers[0], "pins (unit colour)")]))
+                                  (band_layer, "AXI, ctl_clk bands"), (spare_layer, "spare-cell group"),
+                                  (pin_layers[0], "pins (unit colour)")]))
     widths = [swatch + text_size * (2.0 + 0.75 * max(len(label) for _layer, label in entries)) for _heading, entries in columns]
     pitch = max(max(widths), die.width() / len(columns))
     heading_line = min(extent.bottom, die.bottom) - text_size * 1.5
@@ -399,7 +409,7 @@ def main():
     picture = (extent + top.bbox()).enlarged(margin, margin).to_dtype(layout.dbu)
     height = int(round(args.width * picture.height() / picture.width()))
     view.save_image_with_options(args.png_file, args.width, height, 0, 1, 0, picture, False)
-    print(f"layout_picture: {len(design['cells'])} cells and {len(srams)} SRAMs drawn into {args.png_file} ({args.width} x {height})")
+    print(f"layout_picture: {len(design['cells'])} cells, {len(spare_groups)} spare-cell groups and {len(srams)} SRAMs drawn into {args.png_file} ({args.width} x {height})")
     return 0
 
 
