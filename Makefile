@@ -24,7 +24,7 @@ FLOORPLAN_HOOKS := flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.
 PLACE_HOOKS := flow/pins.tcl flow/spare_cells.tcl flow/place_repair.tcl
 CTS_HOOKS := flow/clock_tree.tcl flow/cts_repair.tcl flow/port_buffers.tcl flow/useful_skew.tcl
 ROUTE_HOOKS := flow/route_layers.tcl
-FINAL_HOOKS := flow/final_rc.tcl
+FINAL_HOOKS := flow/final_rc.tcl signoff/celery_hsum.toml signoff/celery_hsum.limits.toml
 ECO_RESULTS := $(FLOW_DIR)/results/asap7/celery_hsum/eco
 ECO = $(ORFS) FLOW_VARIANT=eco
 VIEWS := $(CURDIR)/build/views
