@@ -189,25 +189,42 @@ rc-decompose: $(RESULTS)/6_final.odb flow/platform/rc_table.tcl
 
 metrics: slvt-share stage-margins rc-correlation check-floorplan
 
-# Hand-off views: GDS, LEF, netlist, SPEF, SDC, and Liberty written one corner a session, then
-# read back against the ECO database
+# Hand-off views: GDS, LEF, netlist, SPEF, Liberty and a stand-alone SDC of each mode written
+# one corner a session, then read back against the ECO database. The last check runs on a copy
+# with one port delay changed and passes only if the port comparison fails there.
 views: $(ECO_RESULTS)/6_final.gds
 	mkdir -p $(VIEWS)
 	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/celery_hsum.gds
 	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/celery_hsum.v
 	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/celery_hsum.spef
-	cp constraints/celery_hsum.func.sdc constraints/celery_hsum.shift.sdc $(VIEWS)/
+	rm -f $(VIEWS)/celery_hsum.func.sdc $(VIEWS)/celery_hsum.shift.sdc $(VIEWS)/celery_hsum_views.sdc
 	for corner in SS TT FF; do \
 	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) $(ECO) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
 	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	  for mode in func shift; do \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) $(ECO) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
+	      RUN_LOG_NAME_STEM=views_$${mode}_$$corner || exit 1; \
+	  done; \
 	done
-	status=0; for part in lef SS TT FF func shift; do \
+	status=0; logs=""; \
+	for part in lef SS TT FF; do \
 	  VIEW_CHECK=$$part VIEW_DIR=$(VIEWS) $(ECO) run RUN_SCRIPT=$(CURDIR)/scripts/check_views.tcl \
 	    RUN_LOG_NAME_STEM=check_views_$$part || status=1; \
+	  logs="$$logs check_views_$$part"; \
 	done; \
-	for part in lef SS TT FF func shift; do \
-	  grep -h '^\(PASS\|FAIL\)' $(FLOW_DIR)/logs/asap7/celery_hsum/eco/check_views_$$part.log; \
+	for corner in SS TT FF; do \
+	  for mode in func shift; do \
+	    VIEW_CHECK=$$mode VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) $(ECO) run RUN_SCRIPT=$(CURDIR)/scripts/check_views.tcl \
+	      RUN_LOG_NAME_STEM=check_views_$${mode}_$$corner || status=1; \
+	    logs="$$logs check_views_$${mode}_$$corner"; \
+	  done; \
 	done; \
+	VIEW_CHECK=func VIEW_CORNER=SS VIEW_ALTER='m_axi_rdata[0]' VIEW_DIR=$(VIEWS) $(ECO) run \
+	  RUN_SCRIPT=$(CURDIR)/scripts/check_views.tcl RUN_LOG_NAME_STEM=check_views_func_SS_altered || status=1; \
+	for log in $$logs; do \
+	  grep -h '^\(PASS\|FAIL\)' $(FLOW_DIR)/logs/asap7/celery_hsum/eco/$$log.log; \
+	done; \
+	grep -h '^\(PASS\|FAIL\) \(altered_copy\|check_views\)' $(FLOW_DIR)/logs/asap7/celery_hsum/eco/check_views_func_SS_altered.log || status=1; \
 	exit $$status
 
 # Placed design against the floorplan targets

@@ -190,8 +190,10 @@ models describe the same block.
      - ``celery_hsum.spef``
      - Parasitics of the routed block from OpenRCX, to go with the netlist
    * - SDC
-     - ``celery_hsum.func.sdc``, ``celery_hsum.shift.sdc``
-     - Constraints of the block in the ``func`` and ``shift`` modes
+     - ``celery_hsum.func.SS.sdc``, ``celery_hsum.shift.SS.sdc``, and the
+       same for ``TT`` and ``FF``
+     - Stand-alone constraints of the block in the ``func`` and ``shift``
+       modes, one file for each mode and corner
 
 The technology set-up, the cell lists, the per-layer RC table and the stage
 margins of this block also go with the hand-off, as the flow's defaults for
@@ -221,7 +223,7 @@ The Liberty views leave out more:
   ``m_axi_rdata[0]`` by 19 ps (run R06).
 * The model covers ``func`` only, with ``test_mode`` and ``scan_en`` low, so
   those two inputs have no arcs. The ``shift`` mode is timed on the netlist
-  and the SPEF with ``celery_hsum.shift.sdc``.
+  and the SPEF with the ``shift`` SDC of the corner.
 * The inputs that the block does not use (``m_axi_rid``, ``m_axi_bid`` and
   ``m_axi_rlast``) have no arcs, and neither have the 83 AXI outputs that
   it ties to constants: the ID, cache, QoS, protection, size, burst and lock
@@ -251,26 +253,150 @@ driving cell and leave out the resistance of the port's own wire. With the
 outputs, and up to 13.3 ps early on ``scan_out``, whose buffers sit away
 from the west edge and drive 12 to 25 fF of wire to the pins (run R06, SS).
 
-The SDC files time the block alone, with the netlist and the SPEF. They
-source the port-budget procedures of the installed ``signoff`` tool
-(``/opt/signoff/sdc.tcl``), whose ``at_mean_arrival`` places the port delays
-at the mean clock arrival of the port registers. Set ``::clock_tree_built``
-to 1 before reading them, or the clocks stay ideal and the budgets count
-from the clock ports. ``CELERY_FLOW_SDC`` must not be set: it is the flow's
-switch, which leaves ``scan_en`` free so that hold repair covers the shift
-paths. OpenSTA passes no clock edge through an ICG whose SE is held at
-1, so in ``shift`` mode it needs SE held at 0 on the 124 clock gates, which
-times the same clock.
+The SDC files time the block alone, with the netlist and the SPEF. Our own
+mode SDCs in ``constraints/`` count the port budgets from the mean clock
+arrival at the port registers, through a procedure of our sign-off tool
+(``at_mean_arrival``) that names the register nearest that mean as the
+reference pin of every port delay. A chip team does not have that tool, so
+the views carry a stand-alone copy of each mode for each corner instead.
+``flow/views.tcl`` reads the mode SDC with the procedure on the final
+database and the SPEF at the corner, as sign-off does, writes the result
+with OpenSTA's ``write_sdc`` and turns every port delay into a plain number
+against the ideal clock edge. The copy sources nothing, tests no variable,
+and sets both clocks propagated. Its first lines name the mode SDC, the
+database and the corner, and give the reference register of each clock with
+its arrival.
+
+OpenSTA adds the clock's arrival at the reference pin to an input delay and
+takes it off an output delay, the late arrival for ``-max`` and the early one
+for ``-min``, derates included. The copy does the same arithmetic once. On
+run R13's database at SS, for example, ``core_clk`` reaches its reference
+register ``sums/rec_data[53]$_DFF_P_/CLK`` at 377.7 ps late and 323.9 ps
+early, so the 650 ps AXI budget becomes these lines in
+``celery_hsum.func.SS.sdc``:
+
+.. code-block:: tcl
+
+   set_input_delay 1027.7162 -clock [get_clocks {core_clk}] -add_delay -max [get_ports {m_axi_rdata[0]}]
+   set_input_delay 323.9490 -clock [get_clocks {core_clk}] -add_delay -min [get_ports {m_axi_rdata[0]}]
+   set_output_delay 272.2838 -clock [get_clocks {core_clk}] -add_delay -max [get_ports {m_axi_araddr[5]}]
+   set_output_delay -323.9490 -clock [get_clocks {core_clk}] -add_delay -min [get_ports {m_axi_araddr[5]}]
+
+The reference register is chosen again for each mode and corner, so it
+differs between the files. On run R13's database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 12 46 12 12
+
+   * - Mode
+     - Corner
+     - Clock
+     - Reference pin
+     - Late (ps)
+     - Early (ps)
+   * - ``func``
+     - SS
+     - ``ctl_clk``
+     - ``commands.fifo/gen_entry[5].word[24]$_DFF_P_/CLK``
+     - 208.3
+     - 168.3
+   * - ``func``
+     - SS
+     - ``core_clk``
+     - ``sums/rec_data[53]$_DFF_P_/CLK``
+     - 377.7
+     - 323.9
+   * - ``func``
+     - TT
+     - ``ctl_clk``
+     - ``commands.fifo/gen_entry[4].word[40]$_DFF_P_/CLK``
+     - 144.7
+     - 118.5
+   * - ``func``
+     - TT
+     - ``core_clk``
+     - ``strip[0].bank_memory.head_data[121]$_DFF_P_/CLK``
+     - 269.6
+     - 226.9
+   * - ``func``
+     - FF
+     - ``ctl_clk``
+     - ``commands.fifo/gen_entry[2].word[43]$_DFF_P_/CLK``
+     - 110.6
+     - 91.0
+   * - ``func``
+     - FF
+     - ``core_clk``
+     - ``jobs/found_q[6]$_SDFF_PP0_/CLK``
+     - 207.4
+     - 176.2
+   * - ``shift``
+     - SS
+     - ``ctl_clk``
+     - ``candidates.fifo/read_gray[1]$_SDFFE_PP0P_/CLK``
+     - 186.1
+     - 158.3
+   * - ``shift``
+     - SS
+     - ``core_clk``
+     - ``sums/pair_4[0]$_DFF_P_/CLK``
+     - 384.3
+     - 327.3
+   * - ``shift``
+     - TT
+     - ``ctl_clk``
+     - ``commands.fifo/read_gray_sync.meta[0]$_DFF_P_/CLK``
+     - 133.6
+     - 114.4
+   * - ``shift``
+     - TT
+     - ``core_clk``
+     - ``axi/tag_memory_q[94][0]$_DFFE_PP_/CLK``
+     - 272.9
+     - 232.8
+   * - ``shift``
+     - FF
+     - ``ctl_clk``
+     - ``commands.fifo/read_gray_sync.meta[0]$_DFF_P_/CLK``
+     - 104.8
+     - 89.9
+   * - ``shift``
+     - FF
+     - ``core_clk``
+     - ``axi/tag_memory_q[112][3]$_DFFE_PP_/CLK``
+     - 211.0
+     - 180.2
+
+Read the netlist, the corner's Liberty and the copy, and then the SPEF. The
+copies have these limits:
+
+* Each copy holds for its own corner and for this database only, because
+  the arrival changes with both. After an ECO, ``make views`` writes them
+  again.
+* The arrival is that of the rising clock edge, which OpenSTA uses for rise
+  and fall data alike, so one number serves both transitions.
+* Each scan input of the ``func`` mode is timed against the clock of the
+  first flop of its chain, as found on the final netlist. ``scan_in[1]``
+  is on ``ctl_clk`` and the other 15 on ``core_clk``. In ``shift`` mode every
+  scan input and output counts from ``core_clk``.
+* The resets have one delay of 0 for both ``-max`` and ``-min``, which the
+  copy splits in two lines, because the late and early arrivals differ.
+
+OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in
+``shift`` mode it needs SE held at 0 on the 124 clock gates, which times the
+same clock.
 
 Read-back check
 ---------------
 
 ``make views`` ends with ``scripts/check_views.tcl``, which reads each view
 back against the routed database of the same run and fails on any
-difference. It runs six OpenROAD sessions (the LEF, the Liberty view of each
-corner, and the netlist with each SDC) and prints one PASS or FAIL line for
-each check. A missing file, a line it does not understand or a crash is a
-failure.
+difference. It runs an OpenROAD session for the LEF, one for the Liberty view
+of each corner, and three for each SDC copy (the netlist with the copy, and
+the port timing of the copy and of the mode SDC on the database). It prints
+one PASS or FAIL line for each check. A missing file, a line it does not
+understand, a session that stops or a crash is a failure.
 
 .. list-table::
    :header-rows: 1
@@ -301,12 +427,27 @@ failure.
        for each clock edge and transition, against the block timed at that
        corner
      - 1 ps
-   * - ``netlist_func_*``, ``netlist_shift_*``
-     - The netlist links with the SS Liberty of the cells and SRAMs, every
-       query of the mode's SDC matches, and ``check_setup`` finds no
-       unconstrained endpoint (in ``shift`` with SE held at 0 on the clock
-       gates, as above)
+   * - ``netlist_MODE_CORNER_standalone``
+     - The copy has no ``source``, no ``env(`` and no ``clock_tree_built``,
+       and its first line names the mode SDC and the corner
      - None allowed
+   * - ``netlist_MODE_CORNER_link``, ``_constraints``, ``_endpoints``
+     - The netlist links with the corner's Liberty of the cells and SRAMs,
+       the copy is read alone and every query in it matches, every clock is
+       propagated, and ``check_setup`` finds no unconstrained endpoint (in
+       ``shift`` with SE held at 0 on the clock gates, as above)
+     - None allowed
+   * - ``ports_MODE_CORNER``
+     - At every port, the latest and earliest arrival and the setup and hold
+       slack for each transition, and the block's worst setup and hold
+       slack, under the copy against the mode SDC read with the sign-off
+       procedures, both on the ECO database with its SPEF at the corner
+     - 0.1 ps
+   * - ``altered_copy_func_SS``
+     - ``ports_func_SS`` run on a temporary copy in which the ``-max`` input
+       delay of ``m_axi_rdata[0]`` is 0.5 ps larger. It passes only if the
+       comparison fails
+     - Must fail
 
 For the Liberty check the block is timed the way the model writer timed it:
 with the ``func`` SDC but without its port delays, port loads, driving cell
@@ -319,7 +460,24 @@ latency less the data delay plus the hold time. On the views of run R06 the
 largest difference over the 2,256 values of each corner was 0.0002 ps. The
 limit of 1 ps stays far below the smallest fault of interest: a view written
 with the derates differs by about 20 ps at SS, and the FF view read as SS by
-up to 266 ps. The whole check takes about 12 minutes on two threads.
+up to 266 ps.
+
+For the port comparison each SDC is read in its own session, after the SPEF,
+and the SPEF is read once more afterwards so that the port loads of the SDC
+reach the reduced parasitics. The copy gives its port delays to 0.0001 ps,
+and OpenSTA keeps times in single precision, so the two agree to a few
+thousandths of a picosecond. A port delay counted from the wrong edge, the
+wrong arrival or the wrong corner is off by at least the gap between the
+early and late arrival (15 to 57 ps on run R13's database), and the limit of
+0.1 ps stays far below that. The demonstration shows that a change of 0.5 ps at one port is caught.
+
+On run R13's database every check passed. Over the 7,010 values of each
+copy the largest difference was 0.002 ps (setup slack of ``m_axi_arvalid``,
+``shift`` at SS), and the altered copy failed on the four values of
+``m_axi_rdata[0]`` that its ``-max`` delay moves, by 0.5 ps each. The whole
+of ``make views`` took 26 minutes on four threads: 6 minutes for the views,
+7 for the LEF and Liberty checks, 12 for the six SDC copies and 2 for the
+demonstration.
 
 Not checked
 ===========
