@@ -5,12 +5,21 @@ load_design 6_eco_input.odb 6_eco_input.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# load_design leaves the platform's dont-use list unset, which the stock repair stages set
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Extracted parasitics at both corners
 # The final report extracts after writing its database, so its SPEF is read here instead of
 # extracting again, which would drop the router's patches from the database that we write.
+# Read once for each corner, the fast corner takes the fast pin caps, as sign-off's one-corner
+# sessions do. The stock final report reads it once for both, which reads FF hold up to 2.7 ps
+# lower on some scan-shift pins (run R13).
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_input.spef
 }
+
+# A round repairs hold up to the flow's margin, not only below zero
+set hold_margin $::env(HOLD_SLACK_MARGIN)
 
 proc violations {} {
     set setup [sta::worst_slack_cmd max]
@@ -19,7 +28,7 @@ proc violations {} {
     set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, %d slew and capacitance violations" \
         [expr {$setup * 1e12}] [expr {$hold * 1e12}] $electrical]
-    return [expr {$setup < 0 || $hold < 0 || $electrical > 0}]
+    return [expr {$setup < 0 || $hold * 1e12 < $::hold_margin || $electrical > 0}]
 }
 
 # AXI port registers that the tree clocks early
@@ -134,12 +143,18 @@ if {$repair} {
         puts "eco: $name split into [expr {([llength $loads] + 23) / 24}] groups"
     }
     repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-    set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+    # Hold repair with the smallest delay cell only
+    # repair_timing uses one cell for every insertion (HB4, by delay over area) and silently skips
+    # a pin where that costs more than its setup slack less the margin. An HB4 costs about 105 ps
+    # at SS, more than the AXI read data registers have, so they stayed short of the margin at FF
+    # (run R13). The other buffers are barred for this step alone, which leaves HB1.
+    set hold_cells [get_lib_cells */HB1xp67_ASAP7_75t_*]
+    set other_buffers [get_lib_cells */BUF*]
     unset_dont_use $hold_cells
-    # New and rerouted nets are timed on estimates here, so hold gets a margin for their routing
-    # and keeps 10 ps of setup. A second round on the extracted result mends what is left.
-    repair_timing -hold -hold_margin 10 -setup_margin 10 -verbose
+    set_dont_use $other_buffers
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 10 -verbose
     set_dont_use $hold_cells
+    unset_dont_use $other_buffers
 
     # Legalize the new and resized cells only
     # Untouched cells are locked so that the router keeps their wiring.
