@@ -260,6 +260,8 @@ while {1} {
 # Groups in rows, fixed and tied low
 set group_count 0
 set spare_area 0
+set spare_insts {}
+set spare_nets {}
 foreach place $places {
     lassign $place left bottom row
     set prefix [format spare_%02d $group_count]
@@ -267,6 +269,7 @@ foreach place $places {
     foreach net_role {0 1} {
         lappend ties [odb::dbNet_create $block ${prefix}_tie_$net_role]
     }
+    lappend spare_nets {*}$ties
     set x $left
     foreach {cell role tie_index} $group_cells {
         set master [$db findMaster ${cell}_ASAP7_75t_$vt]
@@ -274,12 +277,12 @@ foreach place $places {
         $inst setOrient [$row getOrient]
         $inst setLocation $x $bottom
         $inst setPlacementStatus FIRM
+        lappend spare_insts [list $cell $inst]
         set x [expr {$x + [$master getWidth]}]
         set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight]}]
         set tie [lindex $ties $tie_index]
         if {$cell eq "TIELOx1"} {
             [$inst findITerm L] connect $tie
-            $inst setDoNotTouch 1
             continue
         }
         foreach iterm [$inst getITerms] {
@@ -287,18 +290,29 @@ foreach place $places {
                 $iterm connect $tie
             }
         }
-
-        # A flop with dont_touch stops the tree builder, so only the gates carry it
-        if {![string match DFF* $cell]} {
-            $inst setDoNotTouch 1
-        }
-    }
-    foreach tie $ties {
-        $tie setDoNotTouch 1
     }
     incr group_count
 }
+
+# Supplies, then dont_touch
+# global_connect skips instances that are already dont_touch (ODB-0383), so the supplies are
+# connected first. A flop with dont_touch stops the tree builder, so only the gates, the tie
+# cells and the tie nets carry it.
 global_connect
+foreach entry $spare_insts {
+    lassign $entry cell inst
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            error "spare_cells: [$inst getName] [[$iterm getMTerm] getName] has no supply"
+        }
+    }
+    if {![string match DFF* $cell]} {
+        $inst setDoNotTouch 1
+    }
+}
+foreach net $spare_nets {
+    $net setDoNotTouch 1
+}
 
 # Report
 set cell_area 0
