@@ -265,9 +265,11 @@ set spare_nets {}
 foreach place $places {
     lassign $place left bottom row
     set prefix [format spare_%02d $group_count]
+    # The tie nets are named apart from the tie cells, since a Verilog netlist cannot hold a net
+    # and an instance of one name
     set ties {}
     foreach net_role {0 1} {
-        lappend ties [odb::dbNet_create $block ${prefix}_tie_$net_role]
+        lappend ties [odb::dbNet_create $block ${prefix}_low_$net_role]
     }
     lappend spare_nets {*}$ties
     set x $left
