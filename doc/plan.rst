@@ -1292,6 +1292,8 @@ default, and everything in the second belongs to this block.
      - ``flow/scan_swap.tcl``, ``flow/scan_stitch.tcl``
    * - Placement density and repair
      - ``PLACE_DENSITY``, ``flow/place_repair.tcl``
+   * - Spare-cell groups, their mix, radii and keep-outs
+     - ``flow/spare_cells.tcl`` (``PRE_RESIZE_TCL``)
    * - Clock tree hooks and ``CTS_ARGS``
      - ``flow/clock_tree.tcl``, ``flow/cts_repair.tcl``,
        ``flow/port_buffers.tcl``, ``flow/useful_skew.tcl``
@@ -1301,9 +1303,10 @@ default, and everything in the second belongs to this block.
        ``flow/clock_tree.tcl``), ``flow/cts_repair.tcl``
    * - Global-route layers and capacities
      - ``flow/route_layers.tcl``
-   * - M8 and M9 resistance for the grid analysis of the final report
+   * - Grid analysis of the final report: M8 and M9 resistance, the bump
+       sites of the sign-off configuration as sources, and the SRAM power
      - ``flow/final_rc.tcl``
-   * - ECO
+   * - ECO, with hold repaired to ``HOLD_SLACK_MARGIN`` by HB1 alone
      - ``flow/eco.tcl``
    * - Constraints for ``func`` and ``shift``
      - ``constraints/``

@@ -134,3 +134,12 @@ record of each run that decided something is beside this table.
      - as R12
      - as R12
      - as R12
+   * - `R14 <r14-spare-cells.rst>`__
+     - ``894a9be`` on the global placement of R13
+     - routed, final report, ECO round 1; sign-off on the routed database (FAIL on the spares, fixed in ``afd0585`` and ``66126a3``)
+     - +16.0 placed, -16.9 global route, -5.2 routed / +920.1
+     - -10.5 (routed)
+     - -4.0 FF (routed)
+     - 0 (global route)
+     - 0 router markers
+     - 12,331.8 (routed, with 132.5 of spare cells)
