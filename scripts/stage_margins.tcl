@@ -134,13 +134,27 @@ if {[info exists ::env(STAGE_MARGINS_STAGE)]} {
 # Chain of databases
 # Each stage must hold only registers that the stage before it has, which catches a database
 # left over from an earlier synthesis. The flow may drop unloaded registers and the scan stitch
-# adds lockup latches, so latches are left out and the test is one of inclusion.
+# adds lockup latches, so latches are left out and the test is one of inclusion. The spare flops
+# that placement adds have their clock pin tied low, and are left out as well.
+proc tied_clock {inst} {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+        return 0
+    }
+    foreach iterm [[$clock getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc registers {path} {
     set database [odb::dbDatabase_create]
     odb::read_db $database $path
     set names {}
     foreach inst [[[$database getChip] getBlock] getInsts] {
-        if {[regexp {^(DFF|SDF|ASYNC_DFF|ICG)} [[$inst getMaster] getName]]} {
+        if {[regexp {^(DFF|SDF|ASYNC_DFF|ICG)} [[$inst getMaster] getName]] && ![tied_clock $inst]} {
             dict set names [$inst getName] 1
         }
     }
