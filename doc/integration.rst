@@ -157,8 +157,8 @@ Hand-off views
 ==============
 
 ``make views`` writes the views into ``build/views``. They all come from one
-database, the ECO result ``6_final.odb`` of run R08, built from commit
-``2eb2dc7``, so the layout, the netlist, the parasitics and the timing
+database, the ECO result ``6_final.odb`` of run R15, built from commit
+``66126a3`` (release 1.1), so the layout, the netlist, the parasitics and the timing
 models describe the same block.
 
 .. list-table::
@@ -198,6 +198,12 @@ models describe the same block.
 The technology set-up, the cell lists, the per-layer RC table and the stage
 margins of this block also go with the hand-off, as the flow's defaults for
 the next blocks.
+
+The netlist and the layout hold 59 spare-cell groups (``spare_NN_*``, 1,121
+cells) for metal-only fixes, with their inputs tied low through their own
+tie cells and their outputs open. They are fixed and take no clock, and the
+chip's flow must keep them. Their contents and places are given in
+`Celery-HSUM block specification <plan.rst>`__ (section Spare cells).
 
 What the views leave out
 ------------------------
@@ -270,20 +276,20 @@ its arrival.
 OpenSTA adds the clock's arrival at the reference pin to an input delay and
 takes it off an output delay, the late arrival for ``-max`` and the early one
 for ``-min``, derates included. The copy does the same arithmetic once. On
-run R13's database at SS, for example, ``core_clk`` reaches its reference
-register ``sums/rec_data[53]$_DFF_P_/CLK`` at 377.7 ps late and 323.9 ps
-early, so the 650 ps AXI budget becomes these lines in
+run R15's database at SS, for example, ``core_clk`` reaches its reference
+register ``correlation.lane[1].mac/out_re[6]$_DFF_P_/CLK`` at 394.6 ps late
+and 330.8 ps early, so the 650 ps AXI budget becomes these lines in
 ``celery_hsum.func.SS.sdc``:
 
 .. code-block:: tcl
 
-   set_input_delay 1027.7162 -clock [get_clocks {core_clk}] -add_delay -max [get_ports {m_axi_rdata[0]}]
-   set_input_delay 323.9490 -clock [get_clocks {core_clk}] -add_delay -min [get_ports {m_axi_rdata[0]}]
-   set_output_delay 272.2838 -clock [get_clocks {core_clk}] -add_delay -max [get_ports {m_axi_araddr[5]}]
-   set_output_delay -323.9490 -clock [get_clocks {core_clk}] -add_delay -min [get_ports {m_axi_araddr[5]}]
+   set_input_delay 1044.6444 -clock [get_clocks {core_clk}] -add_delay -max [get_ports {m_axi_rdata[0]}]
+   set_input_delay 330.8285 -clock [get_clocks {core_clk}] -add_delay -min [get_ports {m_axi_rdata[0]}]
+   set_output_delay 255.3556 -clock [get_clocks {core_clk}] -add_delay -max [get_ports {m_axi_araddr[5]}]
+   set_output_delay -330.8285 -clock [get_clocks {core_clk}] -add_delay -min [get_ports {m_axi_araddr[5]}]
 
 The reference register is chosen again for each mode and corner, so it
-differs between the files. On run R13's database:
+differs between the files. On run R15's database:
 
 .. list-table::
    :header-rows: 1
@@ -298,75 +304,75 @@ differs between the files. On run R13's database:
    * - ``func``
      - SS
      - ``ctl_clk``
-     - ``commands.fifo/gen_entry[5].word[24]$_DFF_P_/CLK``
-     - 208.3
-     - 168.3
+     - ``commands.fifo/gen_entry[2].word[19]$_DFF_P_/CLK``
+     - 206.8
+     - 166.9
    * - ``func``
      - SS
      - ``core_clk``
-     - ``sums/rec_data[53]$_DFF_P_/CLK``
-     - 377.7
-     - 323.9
+     - ``correlation.lane[1].mac/out_re[6]$_DFF_P_/CLK``
+     - 394.6
+     - 330.8
    * - ``func``
      - TT
      - ``ctl_clk``
-     - ``commands.fifo/gen_entry[4].word[40]$_DFF_P_/CLK``
-     - 144.7
-     - 118.5
+     - ``commands.fifo/gen_entry[5].word[63]$_DFF_P_/CLK``
+     - 143.5
+     - 117.4
    * - ``func``
      - TT
      - ``core_clk``
-     - ``strip[0].bank_memory.head_data[121]$_DFF_P_/CLK``
-     - 269.6
-     - 226.9
+     - ``correlation.lane[2].mac/out_re[21]$_DFF_P_/CLK``
+     - 278.5
+     - 234.6
    * - ``func``
      - FF
      - ``ctl_clk``
-     - ``commands.fifo/gen_entry[2].word[43]$_DFF_P_/CLK``
-     - 110.6
-     - 91.0
+     - ``commands.fifo/gen_entry[6].word[45]$_DFF_P_/CLK``
+     - 109.4
+     - 90.2
    * - ``func``
      - FF
      - ``core_clk``
-     - ``jobs/found_q[6]$_SDFF_PP0_/CLK``
-     - 207.4
-     - 176.2
+     - ``correlation.squares/re_low_low[8]$_DFF_P_/CLK``
+     - 213.1
+     - 182.6
    * - ``shift``
      - SS
      - ``ctl_clk``
-     - ``candidates.fifo/read_gray[1]$_SDFFE_PP0P_/CLK``
-     - 186.1
-     - 158.3
+     - ``candidates.fifo/read_gray[2]$_SDFFE_PP0P_/CLK``
+     - 182.2
+     - 155.3
    * - ``shift``
      - SS
      - ``core_clk``
-     - ``sums/pair_4[0]$_DFF_P_/CLK``
-     - 384.3
-     - 327.3
+     - ``axi/window_tag_q[0][1]$_DFFE_PP_/CLK``
+     - 410.7
+     - 351.1
    * - ``shift``
      - TT
      - ``ctl_clk``
-     - ``commands.fifo/read_gray_sync.meta[0]$_DFF_P_/CLK``
-     - 133.6
-     - 114.4
+     - ``candidates.fifo/write_gray_sync.meta[3]$_DFF_P_/CLK``
+     - 130.8
+     - 111.4
    * - ``shift``
      - TT
      - ``core_clk``
-     - ``axi/tag_memory_q[94][0]$_DFFE_PP_/CLK``
-     - 272.9
-     - 232.8
+     - ``axi/tag_memory_q[34][0]$_DFFE_PP_/CLK``
+     - 291.0
+     - 248.3
    * - ``shift``
      - FF
      - ``ctl_clk``
-     - ``commands.fifo/read_gray_sync.meta[0]$_DFF_P_/CLK``
-     - 104.8
-     - 89.9
+     - ``commands.fifo/write_gray[2]$_SDFFE_PP0P_/CLK``
+     - 102.4
+     - 87.3
    * - ``shift``
      - FF
      - ``core_clk``
-     - ``axi/tag_memory_q[112][3]$_DFFE_PP_/CLK``
-     - 211.0
-     - 180.2
+     - ``strip[3].bank_memory.word_q[1]$_SDFFE_PP0P_/CLK``
+     - 223.0
+     - 192.5
 
 Read the netlist, the corner's Liberty and the copy, and then the SPEF. The
 copies have these limits:
@@ -468,16 +474,14 @@ reach the reduced parasitics. The copy gives its port delays to 0.0001 ps,
 and OpenSTA keeps times in single precision, so the two agree to a few
 thousandths of a picosecond. A port delay counted from the wrong edge, the
 wrong arrival or the wrong corner is off by at least the gap between the
-early and late arrival (15 to 57 ps on run R13's database), and the limit of
+early and late arrival (15 to 64 ps on run R15's database), and the limit of
 0.1 ps stays far below that. The demonstration shows that a change of 0.5 ps at one port is caught.
 
-On run R13's database every check passed. Over the 7,010 values of each
-copy the largest difference was 0.002 ps (setup slack of ``m_axi_arvalid``,
-``shift`` at SS), and the altered copy failed on the four values of
+On run R15's database all 79 checks passed. Over the 7,010 values of each
+copy the largest difference was 0.002 ps (setup slack of ``m_axi_rready``,
+``shift`` at TT), and the altered copy failed on the four values of
 ``m_axi_rdata[0]`` that its ``-max`` delay moves, by 0.5 ps each. The whole
-of ``make views`` took 26 minutes on four threads: 6 minutes for the views,
-7 for the LEF and Liberty checks, 12 for the six SDC copies and 2 for the
-demonstration.
+of ``make views`` took 24 minutes on 7 threads, beside the sign-off run.
 
 Not checked
 ===========

@@ -833,9 +833,10 @@ and the gates and tie cells are also marked dont_touch, so that no later
 stage moves, sizes or buffers them. The flops are not marked, because a
 dont_touch flop stops the tree builder.
 
-On this floorplan the hook places 59 groups (1,121 cells, 132.5 um2), 1.2%
-of the standard-cell area at placement and 1.1% after routing. After
-detailed placement every register lies within 24 um of a group but two,
+In run R15 the hook placed 59 groups (1,121 cells, 132.5 um2), 1.2% of the
+standard-cell area at placement and 1.1% of it at sign-off. After detailed
+placement in run R14, with the same groups, every register lay within 24 um
+of a group but two,
 which stand 24.0 and 28.4 um away (a lane register and a parser register
 that was legalized into the pin channel between the west SRAM columns). The
 groups stand densest over the AXI band, the parser and sequencer, and the

@@ -143,3 +143,12 @@ record of each run that decided something is beside this table.
      - 0 (global route)
      - 0 router markers
      - 12,331.8 (routed, with 132.5 of spare cells)
+   * - `R15 <r15-release-1.1.rst>`__
+     - ``66126a3``, clean checkout, empty build
+     - GDS, ECO, whole sign-off (SIGNOFF PASS), views; own checks fail on RC correlation only (stage margins with ``fd739f7``'s script)
+     - +2.1 (sign-off) / +920.1
+     - 0 (flow, after ECO)
+     - +3.2 (sign-off, FF)
+     - 0 (global route)
+     - 0 router markers, 0 DRC markers beyond stock
+     - 12,182.6 (59.7% utilization)

@@ -5,18 +5,18 @@ celery_hsum,bench_lanes,4
 celery_hsum,bench_plane_cycles,62465
 celery_hsum,bench_plane_points,3840
 celery_hsum,bench_taps,64
-celery_hsum,cell_area_um2,11971.1
+celery_hsum,cell_area_um2,12182.6
 celery_hsum,core_area_um2,37171.1
 celery_hsum,correlator_efficiency_pct,98.3591
 celery_hsum,die_area_um2,38900.4
 celery_hsum,excepted_endpoints,4086
 celery_hsum,exceptions,19
 celery_hsum,harmonic_efficiency_pct,97.1537
-celery_hsum,hold_slack_ns,0.009032
+celery_hsum,hold_slack_ns,0.003217
 celery_hsum,max_delays_ns,1
 celery_hsum,period_ns,1
-celery_hsum,power_mw,95.8093
-celery_hsum,setup_slack_ns,0.003221
+celery_hsum,power_mw,95.893
+celery_hsum,setup_slack_ns,0.002097
 celery_hsum,synth_cells,74992
 celery_hsum,timed_endpoints,52787
-celery_hsum,wire_length_um,486769
+celery_hsum,wire_length_um,486404

@@ -9,30 +9,52 @@ harmonics of every fundamental and reports the sums over threshold on its
 candidate stream. It is one flat block in ASAP7, built with
 OpenROAD-flow-scripts for 1.0 GHz at SS, 0.63 V and 100 C.
 
-![Routed layout of runs R12 and R13 after the ECO, cells coloured by unit, with a key to the units, the AXI and ctl bands, the SRAM roles and the pin groups](runs/images/r12-final.png)
+![Routed layout of run R15 after the ECO, cells coloured by unit, with a key to the units, the AXI and ctl_clk bands, the SRAM roles, the spare-cell groups and the pin groups](runs/images/r15-final.png)
 
-Release 1.0 is commit `75fc25e` (run R09, `runs/r09-release.rst`), whose
-figures came from run R08. The figures below come from run R13
-(`runs/r13-clean-rebuild.rst`), a `make signoff` from a clean checkout of
-commit `1c53ad6` with an empty `build/`, every stage on 7 threads. It
-reproduced run R12 (`runs/r12-tree-skew.rst`, the same commit on the build
-of run R11) exactly: the same ECO database and the same `runs/signoff.csv`.
-Since release 1.0 the flow times clock gate enables against an estimate of
-the gate's early clock before the tree, puts the stream ports' hold delay
-behind the port buffer, and clocks the registers that miss setup on the
-built tree later ahead of repair (runs R10 to R12). The sign-off command
-gives SIGNOFF PASS on R13, with every check of both modes at SS, TT and FF,
-and the stage margins of both clocks now pass.
+## Releases
+
+Release 1.1 is the commit that first records run R15. Its RTL, constraints and flow are those of
+commit `66126a3`, on which run R15 (`runs/r15-release-1.1.rst`) ran
+`make signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty
+`build/`, every stage on 7 threads. Between the two, only our own
+stage-margin script, the documents and the records changed, and no stage
+of the flow reads them; run R16 checked the release commit on R15's build
+(see the record). The figures below come from R15 unless another run is
+named. The sign-off command gives SIGNOFF PASS on R15, with every check of
+both modes at SS, TT and FF, and the stage margins of both clocks pass.
+
+Changes since release 1.0 (`75fc25e`, run R09):
+
+* The flow times clock gate enables against an estimate of the gate's early
+  clock before the tree, puts the stream ports' hold delay behind the port
+  buffer, and clocks the registers that miss setup on the built tree later
+  ahead of repair (runs R10 to R12). Both clocks now meet their stage
+  margins.
+* 59 spare-cell groups (1,121 cells, 132.5 um2, 1.1% of the standard-cell
+  area) for metal-only fixes, placed by query after global placement and
+  fixed before repair (runs R14 and R15; see the plan, section Spare cells).
+* The final report's grid analysis is fed at the bump sites of the sign-off
+  configuration, with the SRAM power of the limits (run R14).
+* The ECO repairs hold up to the flow's margin with HB1 (run R14).
+* `make views` writes a stand-alone SDC of each mode for each corner, with
+  the port delays as plain numbers, and checks them port by port against the
+  source SDC on the final database (see the integration notes).
+* 7 threads are the Makefile's default, the count of every run since R11.
+
+Release 1.0 stays buildable from its own commit: clone the repository,
+`git checkout 75fc25e`, and run `make signoff` with an empty `build/`. At
+that commit the Makefile's default is 8 threads, the count of its runs.
+
 **The block is not signed off**, because one of the project's own checks
 misses, which the command does not judge. It stands in `signoff/pending`
 with its best figure and cause:
 
-* RC correlation, after three attempts: 38.4% of nets over 20 um have an
-  estimated wire delay within 10% of extracted, against 90%. Guide length
-  and layer mix match the routing to within 1 to 5%. The miss is coupling,
-  about half of each net's capacitance, which follows its neighbours and
-  which one value per layer cannot carry. The global-route WNS part passes
-  (1.8 ps).
+* RC correlation, after three attempts: 38.7% of nets over 20 um have an
+  estimated wire delay within 10% of extracted, against 90% (R15; best
+  38.8%, R08). Guide length and layer mix match the routing to within 1 to
+  5%. The miss is coupling, about half of each net's capacitance, which
+  follows its neighbours and which one value per layer cannot carry. The
+  global-route WNS part passes (11.7 ps).
 
 The RTL is frozen at commit `4c90d37`: 75,005 synthesized cells, 9,900.6 um2
 of standard cells and 9,831 um2 of SRAM outlines, which at 53% starting
@@ -42,34 +64,34 @@ review or a failing test.
 
 ## Targets and results
 
-Figures come from run R13 (equal to R12) unless another run is named.
-`runs/signoff.csv` holds the figures that R13's sign-off recorded.
+Figures come from run R15 unless another run is named.
+`runs/signoff.csv` holds the figures that R15's sign-off recorded.
 
 | target | required | measured | from |
 |---|---|---|---|
-| `core_clk` setup at SS, 0.63 V, 100 C | 1.0 GHz, no negative slack | +3.2 ps (sign-off, worst of func and shift at all corners) | R13 |
-| `ctl_clk` setup | 400 MHz | +918.6 ps (flow, after the ECO) | R13 |
-| hold at SS, TT and FF | met | +9.0 ps (sign-off) | R13 |
-| shift mode | met | met (sign-off) | R13 |
-| placed timing before routing | within 5% of the period | +16.4 ps after placement, -8.5 ps after the tree, -15.4 ps at global route, -13.6 ps routed on one endpoint, closed by the ECO | R13 |
-| cells | about 50,000 | 75,005 at LANES 4 (87,752 at LANES 6) | R01, R04 |
+| `core_clk` setup at SS, 0.63 V, 100 C | 1.0 GHz, no negative slack | +2.1 ps (sign-off, worst of func and shift at all corners) | R15 |
+| `ctl_clk` setup | 400 MHz | +920.1 ps (flow, after the ECO) | R15 |
+| hold at SS, TT and FF | met | +3.2 ps (sign-off, a scan shift path at FF) | R15 |
+| shift mode | met | met (sign-off) | R15 |
+| placed timing before routing | within 5% of the period | +16.0 ps after placement, -8.6 ps after the tree, -16.9 ps at global route, -5.2 ps routed on two endpoints, closed by the ECO | R15 |
+| cells | about 50,000 | 75,005 at LANES 4 (87,752 at LANES 6), and 1,121 spare cells | R01, R04, R15 |
 | correlator lanes | 4 to 8 | 4 | R01 |
-| SRAMs | 13 | 12 `fakeram_256x64`, 1 `fakeram_256x128` | R13 |
-| starting utilization | 53% | 53.1% (59% after the ECO) | R13 |
-| outline | 3:2 rectangle, die area at most 38,900.5 um2 | die 240.475 x 161.765 um (38,900.4 um2), core 236.142 x 157.41 um | R13 |
-| SLVT share | at most 35% of cells | 19.3% | R13 |
-| scan | at most 16 chains, lengths within 10% | 16 chains of 775 to 776 flops, shift check passes | R13 |
-| static IR drop | 3% per rail, fed at the bump sites | 14.5 mV on VSS: 2.07% of the 0.7 V supply that the check uses with TT power, 2.30% of 0.63 V; 13.8 mV (1.97%) on VDD | R13 |
-| port registers (DR-7) | within 30 ps of their mean arrival (plan); 50 ps in sign-off | AXI port registers within 22.7 ps of their mean at SS (49.7 ps in R08); sign-off 36.9 ps (pass) | R13 |
-| clock-pin slew | at most 60 ps at TT | 51.9 ps | R13 |
-| RC correlation | 90% of nets within 10%; global-route WNS within 20 ps | 38.4% of 6,173 nets (miss); 1.8 ps | R13 |
-| stage margins | each stage within its margin | met on both clocks: `core_clk` lost 37.3, 43.8, -12.0 and -1.8 ps, `ctl_clk` 61.1, 38.0, -1.6 and -0.2 ps, against 100, 70, 30 and 20 | R13 |
-| DRC, LVS | clean | 0 router markers, 0 DRC markers beyond stock, LVS passes | R13 |
-| power | (report) | 95.8 mW at TT (estimate, typical-only SRAM model) | R13 |
+| SRAMs | 13 | 12 `fakeram_256x64`, 1 `fakeram_256x128` | R15 |
+| starting utilization | 53% | 53.1% (59.7% after the ECO) | R15 |
+| outline | 3:2 rectangle, die area at most 38,900.5 um2 | die 240.475 x 161.765 um (38,900.4 um2), core 236.142 x 157.41 um | R15 |
+| SLVT share | at most 35% of cells | 19.2% | R15 |
+| scan | at most 16 chains, lengths within 10% | 16 chains of 775 to 776 flops, shift check passes | R15 |
+| static IR drop | 3% per rail, fed at the bump sites | 14.5 mV on VSS: 2.07% of the 0.7 V supply that the check uses with TT power, 2.30% of 0.63 V; 13.8 mV (1.97%) on VDD | R15 |
+| port registers (DR-7) | within 30 ps of their mean arrival (plan); 50 ps in sign-off | sign-off 41.5 ps at SS (pass), worst a reset synchronizer; the AXI port registers alone were last measured in R13 (22.7 ps) | R15, R13 |
+| clock-pin slew | at most 60 ps at TT | 52.4 ps | R15 |
+| RC correlation | 90% of nets within 10%; global-route WNS within 20 ps | 38.7% of 6,202 nets (miss); 11.7 ps | R15 |
+| stage margins | each stage within its margin | met on both clocks: `core_clk` lost 37.7, 43.2, -10.3 and -11.7 ps, `ctl_clk` 58.9, 38.5, -1.1 and -3.1 ps, against 100, 70, 30 and 20 (R15's databases, the release commit's script) | R15 |
+| DRC, LVS | clean | 0 router markers, 0 DRC markers beyond stock, LVS passes | R15 |
+| power | (report) | 95.9 mW at TT (estimate, typical-only SRAM model) | R15 |
 | correlator efficiency | at least 95% | 98.4% | bench `workload` |
 | harmonic efficiency | at least 95% | 97.2% | bench `workload` |
-| bench, coverage, mutants, equivalence, gate simulation | pass | pass (two mutant survivors explained in the review table) | R13 |
-| clean rebuild | a clean checkout gives the same block | R07 rebuilt R06 from an empty `build/` with every figure equal | R07 |
+| bench, coverage, mutants, equivalence, gate simulation | pass | pass (two mutant survivors explained in the review table) | R15 |
+| clean rebuild | a clean checkout gives the same block | R13 rebuilt R12 from an empty `build/` with the same databases | R13 |
 
 ## Layout of the repository
 
@@ -104,9 +126,13 @@ This is what `.ci/run` calls. It runs the model tests,
 `signoff run signoff/celery_hsum.toml --only lock,design,bench,mutants,coverage`,
 the flow through global placement (with the platform compared against the
 kit), `signoff run --early` on the placed database and
-`scripts/check_floorplan.tcl` on it. On a clean checkout of `07ef784`, with
-an empty `HOME`, `.ci/run` took 14 minutes 36 seconds on this machine (8
-threads), with nothing else running.
+`scripts/check_floorplan.tcl` on it. On a clean checkout of `9c9146d`, with
+an empty `HOME`, `.ci/run` took 14 minutes 37 seconds on this machine (7
+threads), with run R15 beside it.
+
+Every stage and check runs on `NUM_CORES` threads, 7 by default, which is
+the count of every run recorded since R11. Runs with the same inputs and
+thread count have given the same databases (R12 and R13).
 
 Stage targets are `make platform`, `synth`, `floorplan`, `place`, `cts`,
 `grt`, `route`, `final`, `eco`, `views` and `signoff`; each stage redoes
