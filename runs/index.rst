@@ -152,3 +152,12 @@ record of each run that decided something is beside this table.
      - 0 (global route)
      - 0 router markers, 0 DRC markers beyond stock
      - 12,182.6 (59.7% utilization)
+   * - `R16 <r15-release-1.1.rst>`__
+     - ``98b0480`` (release 1.1) on the build of R15
+     - whole sign-off (SIGNOFF PASS) and ``--release`` (SIGNOFF PASS, 29); own checks fail on RC correlation only
+     - as R15
+     - as R15
+     - as R15
+     - as R15
+     - as R15
+     - as R15

@@ -159,9 +159,37 @@ raised by 0.5 ps the comparison failed, as it must::
    FAIL ports_func_SS_altered: ... 4 differ by more than 0.1 ps ({m_axi_rdata[0]} arrival_max_rise +0.5000 ps; ...
    PASS altered_copy_func_SS: the comparison fails on a copy with the -max delay of m_axi_rdata[0] raised by 0.5 ps
 
+R16: the release commit on R15's build
+--------------------------------------
+
+Release 1.1 is commit ``98b0480``. It differs from ``66126a3`` only in our
+own stage-margin script, the documents, the records and
+``runs/signoff.csv``, which no stage of the flow reads. Run R16 checked that
+on a clean checkout of ``98b0480`` beside the locked limits, with a copy of
+R15's build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run on ``98b0480``
+     - Result
+   * - ``make signoff SIGNOFF_ARGS=--record``
+     - Every stage up to date. SIGNOFF PASS (28 passed, the lock among
+       them), a ``runs/signoff.csv`` equal to R15's line for line, scan
+       shift and reset checks pass, ``make metrics`` fails on the RC
+       correlation row alone, and the stage margins pass as above
+   * - ``signoff run signoff/celery_hsum.toml --release``
+     - SIGNOFF PASS (29 passed, the lock and the record among them)
+
+The release bars of the sign-off command pass. The pending list holds only
+our own RC correlation check, which the command does not judge, so the
+release does not make the block signed off.
+
 Not checked
 -----------
 
 The AXI port registers' own spread around their mean was not measured in
-this run (sign-off's port skew, 41.5 ps, is on a reset synchronizer). The
-lock was not compared in this checkout.
+this run (sign-off's port skew, 41.5 ps, is on a reset synchronizer). R15's
+own checkout stood away from the locked limits, so the lock was compared in
+R16 only. The clean build with an empty folder ran on ``66126a3``, not on
+the release commit itself.

@@ -13,15 +13,17 @@ OpenROAD-flow-scripts for 1.0 GHz at SS, 0.63 V and 100 C.
 
 ## Releases
 
-Release 1.1 is the commit that first records run R15. Its RTL, constraints and flow are those of
+Release 1.1 is commit `98b0480`. Its RTL, constraints and flow are those of
 commit `66126a3`, on which run R15 (`runs/r15-release-1.1.rst`) ran
 `make signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty
 `build/`, every stage on 7 threads. Between the two, only our own
 stage-margin script, the documents and the records changed, and no stage
-of the flow reads them; run R16 checked the release commit on R15's build
-(see the record). The figures below come from R15 unless another run is
-named. The sign-off command gives SIGNOFF PASS on R15, with every check of
-both modes at SS, TT and FF, and the stage margins of both clocks pass.
+of the flow reads them. Run R16 ran `make signoff SIGNOFF_ARGS=--record`
+and `signoff run signoff/celery_hsum.toml --release` on a clean checkout of
+`98b0480` with R15's build: every stage was up to date, both gave SIGNOFF
+PASS (the release bars and the lock included), and `runs/signoff.csv` came
+out equal to R15's. The figures below come from R15 unless another run is
+named. The stage margins of both clocks pass.
 
 Changes since release 1.0 (`75fc25e`, run R09):
 
