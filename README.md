@@ -37,7 +37,8 @@ Changes since release 1.0 (`75fc25e`, run R09):
   fixed before repair (runs R14 and R15; see the plan, section Spare cells).
 * The final report's grid analysis is fed at the bump sites of the sign-off
   configuration, with the SRAM power of the limits (run R14).
-* The ECO repairs hold up to the flow's margin with HB1 (run R14).
+* The ECO repairs hold up to the flow's margin, with HB1 (run R14). In R15
+  one scan shift path kept +3.2 ps at FF after both rounds.
 * `make views` writes a stand-alone SDC of each mode for each corner, with
   the port delays as plain numbers, and checks them port by port against the
   source SDC on the final database (see the integration notes).
@@ -52,8 +53,8 @@ misses, which the command does not judge. It stands in `signoff/pending`
 with its best figure and cause:
 
 * RC correlation, after three attempts: 38.7% of nets over 20 um have an
-  estimated wire delay within 10% of extracted, against 90% (R15; best
-  38.8%, R08). Guide length and layer mix match the routing to within 1 to
+  estimated wire delay within 10% of extracted, against 90% (R15; 38.4% to
+  38.9% in runs R06 to R15). Guide length and layer mix match the routing to within 1 to
   5%. The miss is coupling, about half of each net's capacitance, which
   follows its neighbours and which one value per layer cannot carry. The
   global-route WNS part passes (11.7 ps).
