@@ -28,9 +28,14 @@ FINAL_HOOKS := flow/final_rc.tcl signoff/celery_hsum.toml signoff/celery_hsum.li
 ECO_RESULTS := $(FLOW_DIR)/results/asap7/celery_hsum/eco
 ECO = $(ORFS) FLOW_VARIANT=eco
 VIEWS := $(CURDIR)/build/views
+ECO1_RESULTS := $(FLOW_DIR)/results/asap7/celery_hsum/eco1
+ECO1 = $(ORFS) FLOW_VARIANT=eco1
 
-.PHONY: platform synth floorplan place cts grt route final eco signoff views ci-flow check-floorplan ci FORCE
+.PHONY: platform synth floorplan place cts grt route final eco eco1 signoff views ci-flow check-floorplan ci FORCE
 FORCE:
+
+# ECO 1 patches a copy of the RTL and bench under build/eco1
+include eco/eco1/rtl.mk
 
 # Stamps hold a hash of each stage's inputs and change only when the content does
 $(STAMPS)/platform.hash: FORCE
@@ -62,6 +67,12 @@ $(STAMPS)/final.hash: $(RESULTS)/5_route.odb FORCE
 
 $(STAMPS)/eco.hash: $(RESULTS)/6_final.gds FORCE
 	@scripts/stamp.sh $@ $(STAMPS)/final.hash flow/eco.tcl flow/port_buffers.tcl flow/useful_skew.tcl
+
+$(STAMPS)/eco1_synth.hash: $(STAMPS)/platform.hash FORCE
+	@scripts/stamp.sh $@ $(RTL) eco/eco1/rtl.patch flow/config.mk $(STAMPS)/platform.hash
+
+$(STAMPS)/eco1.hash: $(ECO_RESULTS)/6_final.gds $(ECO1_RESULTS)/1_2_yosys.v FORCE
+	@scripts/stamp.sh $@ $(STAMPS)/eco.hash $(ECO1_RESULTS)/1_2_yosys.v flow/eco1.tcl
 
 # Technology set-up
 platform: $(PLATFORM_DIR)/GENERATED
@@ -149,20 +160,59 @@ $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.hash
 	$(ECO) do-6_report do-gds
 	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/report_clock.tcl RUN_LOG_NAME_STEM=6_3_report_final REPORT_STAGE=6_final
 
-# Whole sign-off on the ECO database, then the project's own scan and reset checks
-# (SIGNOFF_ARGS=--record writes runs/signoff.csv)
-signoff: $(ECO_RESULTS)/6_final.gds
-	signoff run signoff/celery_hsum.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff.log; \
-	  test $${PIPESTATUS[0]} -eq 0 && echo PASS > build/signoff.result || echo FAIL > build/signoff.result
-	scripts/scan_shift_check $(ECO_RESULTS)/6_final.odb $(FLOW_DIR)/reports/asap7/celery_hsum/base/3_scan_chains.rpt \
-	  2>&1 | tee build/scan_shift_check.log; \
-	  test $${PIPESTATUS[0]} -eq 0 && echo PASS > build/scan_shift_check.result || echo FAIL > build/scan_shift_check.result
-	scripts/reset_xcheck $(RESULTS)/1_2_yosys.v 2>&1 | tee build/reset_xcheck.log; \
-	  test $${PIPESTATUS[0]} -eq 0 && echo PASS > build/reset_xcheck.result || echo FAIL > build/reset_xcheck.result
-	$(MAKE) -k metrics 2>&1 | tee build/metrics.log; \
-	  test $${PIPESTATUS[0]} -eq 0 && echo PASS > build/metrics.result || echo FAIL > build/metrics.result
-	@grep -H . build/signoff.result build/scan_shift_check.result build/reset_xcheck.result build/metrics.result
-	@! grep -q FAIL build/signoff.result build/scan_shift_check.result build/reset_xcheck.result build/metrics.result
+# ECO 1: the patched RTL synthesized for equivalence, and the metal-only change on the timing
+# ECO's final database, streamed as its own flow variant
+$(ECO1_RESULTS)/1_2_yosys.v: $(STAMPS)/eco1_synth.hash $(PLATFORM_DIR)/GENERATED
+	$(MAKE) eco1-sources
+	mkdir -p $(ECO1_RESULTS)
+	rm -f $(ECO1_RESULTS)/clock_period.txt
+	$(ECO1) VERILOG_FILES="$(ECO1_RTL)" $(ECO1_RESULTS)/clock_period.txt do-yosys-canonicalize do-yosys
+
+eco1: $(ECO1_RESULTS)/6_final.gds
+
+$(ECO1_RESULTS)/6_final.gds: $(STAMPS)/eco1.hash
+	cp $(ECO_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_eco1_input.odb
+	cp $(ECO_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_eco1_input.sdc
+	$(ECO1) run RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=6_eco1
+	cp $(ECO1_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_final.sdc
+	$(ECO1) do-6_report do-gds
+	$(ECO1) run RUN_SCRIPT=$(CURDIR)/flow/report_clock.tcl RUN_LOG_NAME_STEM=6_3_report_final REPORT_STAGE=6_final
+	$(MAKE) eco1-report
+
+# What ECO 1 rewired and rerouted, and a picture of its region
+ECO1_REPORTS := $(FLOW_DIR)/reports/asap7/celery_hsum/eco1
+ECO1_LEFS := $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a \
+  asap7sc7p5t_28_SL_1x_220121a fakeram_256x64 fakeram_256x128,--lef $(PLATFORM_DIR)/lef/$(lef).lef)
+
+.PHONY: eco1-report
+eco1-report:
+	mkdir -p $(ECO1_REPORTS)
+	python3 scripts/eco_routes.py $(ECO_RESULTS)/6_final.def $(ECO1_RESULTS)/6_final.def $(ECO1_LEFS) \
+	  > $(ECO1_REPORTS)/eco1_routes.txt
+	cells=$$(awk '/^connections changed/ {listed = 1; next} listed && NF == 0 {listed = 0} listed {print "--cell", $$1}' \
+	  $(ECO1_REPORTS)/eco1_routes.txt | sort -u); \
+	nets=$$(awk 'NF == 0 {exit} $$2 == "rerouted" || $$2 == "new" {print "--net", $$1}' $(ECO1_REPORTS)/eco1_routes.txt); \
+	python3 scripts/eco_picture.py $(ECO1_RESULTS)/6_final.def $(ECO1_REPORTS)/eco1_region.png $(ECO1_LEFS) \
+	  --margin 3 $$cells $$nets --net-labels
+
+# Whole sign-off of release 1.1's database and of ECO 1, each followed by the project's own scan
+# and reset checks (SIGNOFF_ARGS=--record writes both configurations' rows of runs/signoff.csv)
+CHECKS := signoff scan_shift_check reset_xcheck metrics signoff_eco1 scan_shift_check_eco1 reset_xcheck_eco1 report_eco1
+CHAINS := $(FLOW_DIR)/reports/asap7/celery_hsum/base/3_scan_chains.rpt
+RECORD = 2>&1 | tee build/$(1).log; test $${PIPESTATUS[0]} -eq 0 && echo PASS > build/$(1).result || echo FAIL > build/$(1).result
+
+signoff: $(ECO_RESULTS)/6_final.gds $(ECO1_RESULTS)/6_final.gds
+	signoff run signoff/celery_hsum.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) $(call RECORD,signoff)
+	scripts/scan_shift_check $(ECO_RESULTS)/6_final.odb $(CHAINS) $(call RECORD,scan_shift_check)
+	scripts/reset_xcheck $(RESULTS)/1_2_yosys.v $(call RECORD,reset_xcheck)
+	$(MAKE) -k metrics $(call RECORD,metrics)
+	signoff run signoff/celery_hsum_eco1.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) $(call RECORD,signoff_eco1)
+	scripts/scan_shift_check $(ECO1_RESULTS)/6_final.odb $(CHAINS) --work build/dft/scan_shift_eco1 \
+	  $(call RECORD,scan_shift_check_eco1)
+	scripts/reset_xcheck $(ECO1_RESULTS)/6_final.v --work build/dft/reset_xcheck_eco1 $(call RECORD,reset_xcheck_eco1)
+	$(ECO1) run RUN_SCRIPT=$(CURDIR)/flow/report_eco1.tcl RUN_LOG_NAME_STEM=6_4_report_eco1 $(call RECORD,report_eco1)
+	@grep -H . $(CHECKS:%=build/%.result)
+	@! grep -q FAIL $(CHECKS:%=build/%.result)
 
 # Own checks of the targets that sign-off does not measure: SLVT share, stage margins and RC
 # correlation (the floorplan and scan targets are check-floorplan's)
@@ -190,41 +240,46 @@ rc-decompose: $(RESULTS)/6_final.odb flow/platform/rc_table.tcl
 metrics: slvt-share stage-margins rc-correlation check-floorplan
 
 # Hand-off views: GDS, LEF, netlist, SPEF, Liberty and a stand-alone SDC of each mode written
-# one corner a session, then read back against the ECO database. The last check runs on a copy
+# one corner a session, then read back against the final database (ECO 1's, unless VIEW_VARIANT
+# names another flow variant). The last check runs on a copy
 # with one port delay changed and passes only if the port comparison fails there.
-views: $(ECO_RESULTS)/6_final.gds
+VIEW_VARIANT ?= eco1
+VIEW_RESULTS := $(FLOW_DIR)/results/asap7/celery_hsum/$(VIEW_VARIANT)
+VIEW_FLOW = $(ORFS) FLOW_VARIANT=$(VIEW_VARIANT)
+
+views: $(VIEW_RESULTS)/6_final.gds
 	mkdir -p $(VIEWS)
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/celery_hsum.gds
-	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/celery_hsum.v
-	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/celery_hsum.spef
+	cp $(VIEW_RESULTS)/6_final.gds $(VIEWS)/celery_hsum.gds
+	cp $(VIEW_RESULTS)/6_final.v $(VIEWS)/celery_hsum.v
+	cp $(VIEW_RESULTS)/6_final.spef $(VIEWS)/celery_hsum.spef
 	rm -f $(VIEWS)/celery_hsum.func.sdc $(VIEWS)/celery_hsum.shift.sdc $(VIEWS)/celery_hsum_views.sdc
 	for corner in SS TT FF; do \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) $(ECO) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) $(VIEW_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
 	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	  for mode in func shift; do \
-	    VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) $(ECO) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) $(VIEW_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
 	      RUN_LOG_NAME_STEM=views_$${mode}_$$corner || exit 1; \
 	  done; \
 	done
 	status=0; logs=""; \
 	for part in lef SS TT FF; do \
-	  VIEW_CHECK=$$part VIEW_DIR=$(VIEWS) $(ECO) run RUN_SCRIPT=$(CURDIR)/scripts/check_views.tcl \
+	  VIEW_CHECK=$$part VIEW_DIR=$(VIEWS) $(VIEW_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_views.tcl \
 	    RUN_LOG_NAME_STEM=check_views_$$part || status=1; \
 	  logs="$$logs check_views_$$part"; \
 	done; \
 	for corner in SS TT FF; do \
 	  for mode in func shift; do \
-	    VIEW_CHECK=$$mode VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) $(ECO) run RUN_SCRIPT=$(CURDIR)/scripts/check_views.tcl \
+	    VIEW_CHECK=$$mode VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) $(VIEW_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_views.tcl \
 	      RUN_LOG_NAME_STEM=check_views_$${mode}_$$corner || status=1; \
 	    logs="$$logs check_views_$${mode}_$$corner"; \
 	  done; \
 	done; \
-	VIEW_CHECK=func VIEW_CORNER=SS VIEW_ALTER='m_axi_rdata[0]' VIEW_DIR=$(VIEWS) $(ECO) run \
+	VIEW_CHECK=func VIEW_CORNER=SS VIEW_ALTER='m_axi_rdata[0]' VIEW_DIR=$(VIEWS) $(VIEW_FLOW) run \
 	  RUN_SCRIPT=$(CURDIR)/scripts/check_views.tcl RUN_LOG_NAME_STEM=check_views_func_SS_altered || status=1; \
 	for log in $$logs; do \
-	  grep -h '^\(PASS\|FAIL\)' $(FLOW_DIR)/logs/asap7/celery_hsum/eco/$$log.log; \
+	  grep -h '^\(PASS\|FAIL\)' $(FLOW_DIR)/logs/asap7/celery_hsum/$(VIEW_VARIANT)/$$log.log; \
 	done; \
-	grep -h '^\(PASS\|FAIL\) \(altered_copy\|check_views\)' $(FLOW_DIR)/logs/asap7/celery_hsum/eco/check_views_func_SS_altered.log || status=1; \
+	grep -h '^\(PASS\|FAIL\) \(altered_copy\|check_views\)' $(FLOW_DIR)/logs/asap7/celery_hsum/$(VIEW_VARIANT)/check_views_func_SS_altered.log || status=1; \
 	exit $$status
 
 # Placed design against the floorplan targets
@@ -239,11 +294,13 @@ ci-flow: $(RESULTS)/3_3_place_gp.odb
 	$(call RUN,flow/ci_checks.tcl,ci_checks_func) CHECK_MODE=func
 	$(call RUN,flow/ci_checks.tcl,ci_checks_shift) CHECK_MODE=shift
 
-# The README's test command: model tests, bench and mutants, the flow through global
-# placement with its checks, the early sign-off run and the floorplan and scan targets
+# The README's test command: model tests, bench and mutants, ECO 1's bench, the flow through
+# global placement with its checks, the early sign-off run and the floorplan and scan targets
 ci:
 	python3 -m pytest -q tests
 	signoff run signoff/celery_hsum.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES)
+	$(MAKE) eco1-sources
+	signoff run signoff/celery_hsum_eco1.toml --only lock,design,bench -j $(NUM_CORES)
 	$(MAKE) ci-flow
 	signoff run signoff/celery_hsum.toml --early $(RESULTS)/3_3_place_gp.odb -j $(NUM_CORES)
 	$(MAKE) check-floorplan CHECK_STAGE=3_3_place_gp

@@ -843,6 +843,76 @@ groups stand densest over the AXI band, the parser and sequencer, and the
 strip banks, and thinnest over the lanes. The layout picture shows each
 group as a black bar.
 
+ECO 1: read QoS
+===============
+
+ECO 1 makes ``m_axi_arqos`` carry the job kind: 8 on every AR of a harmonic
+job and 0 on every AR of a correlation job (see the interface's AXI
+traffic section). The NoC arbitrates each pseudo-channel between its engine
+and other traffic, and the harmonic summer evaluates only as fast as AXI
+refills its strips, while tile reads and plane writes are bulk traffic.
+The change is made on release 1.1's final database in the metal layers
+alone, from the cells of one spare group.
+
+In the RTL, the sequencer's job-kind register ``harm_q`` goes to the AXI
+master, which loads ``m_axi_arqos`` with ``{job_harm, 3'b000}`` together with
+``m_axi_araddr`` and ``m_axi_arlen``, in the same ``ar_clk`` register block
+and with the same ``ar_load`` enable and synchronous reset. ``harm_q``
+changes only when a job starts, and a job starts only once the AXI master
+reports no read outstanding, so every AR of a job carries that job's kind,
+also after an error abort. Release 1.1's RTL and testbench stay as they are
+under ``rtl/`` and ``tb/``. The change is a patch in ``eco/eco1/``, which
+``make`` applies to a copy under ``build/eco1/`` for synthesis, the
+testbench and sign-off.
+
+Synthesis keeps bit 3 as one register and ties bits 2 to 0 low. In the
+layout, ``flow/eco1.tcl`` builds that register from the spare group nearest
+the ``m_axi_arqos[3]`` pin (``spare_33``, among the AR port registers):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Spare cell
+     - Function
+     - Inputs
+   * - ``flop_0`` (``DFFHQNx1``)
+     - The register, renamed ``axi/m_axi_arqos[3]$_SDFFE_PP0P_``
+     - Clock from the ``ar_clk`` leaf of the nearest AR address register
+   * - ``and_0`` (``AND2x2``)
+     - Synchronous reset
+     - The mux output and the AR registers' own not-reset net
+   * - ``oai22_0`` (``OAI22x1``)
+     - Load or hold: ``!((QN | ar_load) & (hold | harm_n))``
+     - The flop's QN, ``ar_load``, ``hold`` and the QN of ``jobs/harm_q``
+   * - ``inv_1`` (``INVx2``)
+     - ``ar_load`` from ``hold``
+     - ``hold``
+   * - ``buf_0`` (``BUFx4``)
+     - Hold delay on ``hold``
+     - ``hold`` after the AR registers' own hold buffer
+   * - ``inv_0`` (``INVx2``)
+     - Drives the port from QN
+     - The flop's QN
+
+``hold`` is the NOR2 of the ``arvalid`` register's QN and the buffered
+``arready``, which synthesis already builds for the AR registers. The
+``m_axi_arqos[3]`` tie cell of release 1.1 is cut from the port and stays in
+place. The flop joins no scan chain, so the scan test covers neither it nor
+the five gates in front of it, nor the new branches of the four existing
+nets that feed them. Only the functional test covers them.
+
+The script finds every object by query, cuts the spare inputs from their
+tie nets, rewires, renames the flop so that equivalence pairs it with the
+register of the resynthesized RTL, deletes the wires of every net it
+touched, and routes them again with incremental global routing and the
+detailed router. The result is the flow variant ``eco1``, with its own
+final report and GDS. ``signoff/celery_hsum_eco1.toml`` signs it off with
+the same limits, against the patched RTL and testbench, with a ``[frozen]``
+table that holds the base layers, ports, pins, pin order, outline and clock
+tree of release 1.1's database, the new register being the one exception
+in the tree, and goals of no cell added, removed, moved or resized.
+
 Sizes and margins
 =================
 

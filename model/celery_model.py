@@ -41,6 +41,9 @@ FUNDAMENTAL_LIMIT = 1 << 20
 THRESHOLD_RESET = 0xFFFFF
 POINT_MAX = 0xFFFF
 
+# ARQOS of every AR by job kind in ECO 1. Release 1.1 sends 0 on every AR.
+ARQOS = {"corr": 0, "harm": 8}
+
 
 class ModelError(Exception):
     """Raised for a stream whose outcome depends on timing or on undefined state."""
@@ -165,6 +168,17 @@ def evaluate(sums, thresholds):
             mask |= 1 << level
             best = total
     return mask, best
+
+
+def address_ranges(addresses):
+    """Merge beat addresses into (first, last) ranges of beat addresses."""
+    ranges = []
+    for address in sorted(set(addresses)):
+        if ranges and ranges[-1][1] == address - BEAT_BYTES:
+            ranges[-1][1] = address
+        else:
+            ranges.append([address, address])
+    return [tuple(item) for item in ranges]
 
 
 def beat_ranges(beats):
@@ -365,6 +379,12 @@ class JobSummary:
     job: object
     error: tuple
     candidates: int
+
+    def arqos(self):
+        return ARQOS[self.kind]
+
+    def read_ranges(self):
+        return address_ranges(self.job.reads())
 
 
 @dataclass

@@ -17,6 +17,13 @@ if [ "$missing" -ne 0 ]; then
     exit 1
 fi
 
+# patch applies ECO 1 to a copy of the RTL and testbench
+if ! command -v patch >/dev/null 2>&1; then
+    apt-get update -qq
+    apt-get install -y -qq patch
+fi
+command -v patch >/dev/null
+
 # Python packages for the model tests
 # A system Python that refuses pip (PEP 668) gets Debian's package instead.
 if ! python3 -c "import pytest" >/dev/null 2>&1; then
