@@ -209,7 +209,8 @@ signoff: $(ECO_RESULTS)/6_final.gds $(ECO1_RESULTS)/6_final.gds
 	signoff run signoff/celery_hsum_eco1.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) $(call RECORD,signoff_eco1)
 	scripts/scan_shift_check $(ECO1_RESULTS)/6_final.odb $(CHAINS) --work build/dft/scan_shift_eco1 \
 	  $(call RECORD,scan_shift_check_eco1)
-	scripts/reset_xcheck $(ECO1_RESULTS)/6_final.v --work build/dft/reset_xcheck_eco1 $(call RECORD,reset_xcheck_eco1)
+	scripts/reset_xcheck $(ECO1_RESULTS)/6_final.v --chain-output scan_out --work build/dft/reset_xcheck_eco1 \
+	  $(call RECORD,reset_xcheck_eco1)
 	$(ECO1) run RUN_SCRIPT=$(CURDIR)/flow/report_eco1.tcl RUN_LOG_NAME_STEM=6_4_report_eco1 $(call RECORD,report_eco1)
 	@grep -H . $(CHECKS:%=build/%.result)
 	@! grep -q FAIL $(CHECKS:%=build/%.result)

@@ -20,8 +20,8 @@ gds = "build/flow/results/asap7/celery_hsum/$variant/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/celery_hsum/eco/6_final.odb"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["axi/m_axi_arqos[3]*"]
-reason = "axi/m_axi_arqos[3]: the spare flop that ECO 1 takes as the ARQOS register is a new sink on the AR port registers' leaf clock net"
+except = ["axi/m_axi_arqos[3]*", "spare_33_flop_0"]
+reason = "axi/m_axi_arqos[3]: the spare flop that ECO 1 takes as the ARQOS register is a new sink on the AR port registers' leaf clock net; spare_33_flop_0: the same flop under its spare name, which it gives up so that equivalence pairs it with the register"
 
 # ECO 1 uses spare cells and metal only
 [[goal]]

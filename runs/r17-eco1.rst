@@ -1,0 +1,175 @@
+R17 ECO 1 on release 1.1's database
+====================================
+
+Run R17 develops ECO 1 (``m_axi_arqos`` 8 on the reads of harmonic jobs;
+see the plan, section ECO 1: read QoS) on a copy of run R15's build, which
+is release 1.1's. Every base stage was up to date, so only the resynthesis
+of the patched RTL and the ``eco1`` flow variant ran, on 7 threads. The
+layout change is ``flow/eco1.tcl`` on the timing ECO's final database.
+
+First pass
+----------
+
+The first script built the register from five cells of spare group
+``spare_33``, which stands among the AR port registers 3.7 um below the
+``m_axi_arqos[3]`` pin. It took ``hold`` straight from its NOR2. Detailed
+routing went from 40 violations to 0 in one iteration, and the flow's
+timing of the new register, with the extracted parasitics of each corner,
+missed hold at FF::
+
+   report_eco1: setup slow: to D 96.1 ps, from the register 151.8 ps
+   report_eco1: hold fast: to D -6.1 ps, from the register 46.4 ps
+
+The short path starts at ``m_axi_arready``, whose input delay is 0 at the
+early edge, and runs through the input buffer, the NOR2, the OAI22 and the
+AND2 to D (236.9 ps against a required 243.0 ps). The clock reaches the new
+register through the ``ar_clk`` gate, 224.2 ps at FF. The AR address
+registers have the same path, and the flow's hold repair had put
+``axi/hold23291`` on their branch of ``hold``. The script now takes ``hold``
+after that buffer and through the group's ``BUFx4``. No cell is added for
+it.
+
+Second pass
+-----------
+
+The ECO used six cells of ``spare_33`` and wired them as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Pins
+   * - ``spare_33_flop_0``, now ``axi/m_axi_arqos[3]$_SDFFE_PP0P_``
+     - CLK ``clknet_2_0__leaf_axi/ar_clk``, D ``eco1_arqos_next``, QN ``eco1_arqos_n``
+   * - ``spare_33_and_0``
+     - ``eco1_arqos_select``, ``net1163`` (not reset) to ``eco1_arqos_next``
+   * - ``spare_33_oai22_0``
+     - ``eco1_arqos_n``, ``eco1_ar_load``, ``eco1_hold``, ``net3820`` (QN of ``jobs/harm_q``) to ``eco1_arqos_select``
+   * - ``spare_33_inv_1``
+     - ``eco1_hold`` to ``eco1_ar_load``
+   * - ``spare_33_buf_0``
+     - ``axi/net23290`` (``hold`` after ``axi/hold23291``) to ``eco1_hold``
+   * - ``spare_33_inv_0``
+     - ``eco1_arqos_n`` to ``m_axi_arqos[3]``
+
+The tie cell ``_13244__15`` that drove ``m_axi_arqos[3]`` in release 1.1
+keeps its place with an open output. ``scripts/eco_routes.py`` compares the
+final DEF with release 1.1's:
+
+.. code-block:: text
+
+   nets rerouted 7, new 5, removed 0 (of 85707 before, 85712 after)
+   layers used after, with their count of nets: M1 12, M2 12, M3 11, M4 9, M5 3, M6 1
+   cells renamed 1, changed 0, added 0, removed 0 (of 202896 before, 202896 after)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Before (um)
+     - After (um)
+     - Layers after
+   * - ``axi/net23290``
+     - 11.88
+     - 20.04
+     - M1 to M6
+   * - ``clknet_2_0__leaf_axi/ar_clk``
+     - 11.76
+     - 12.85
+     - M1 to M3
+   * - ``m_axi_arqos[3]``
+     - 2.29
+     - 6.45
+     - M1 to M5
+   * - ``net1163``
+     - 71.04
+     - 69.86
+     - M1 to M4
+   * - ``net3820``
+     - 1.48
+     - 49.16
+     - M1 to M5
+   * - ``spare_33_low_0``, ``spare_33_low_1``
+     - 4.36, 4.09
+     - 2.79, 3.93
+     - M1 to M4
+   * - five new ``eco1_*`` nets
+     - none
+     - 12.60 together
+     - M1 to M4
+
+No other net changed, so the router moved no neighbour. ``net3820`` grew
+most, since ``jobs/harm_q`` stands 40 um south of the group. Detailed
+routing went from 38 violations to 0 in one iteration, in 6 minutes 32
+seconds. The picture shows the region, with the ECO cells in yellow and the
+wires of the touched nets by layer:
+
+.. image:: images/r17-eco1-region.png
+
+Timing of the new register, with the extracted parasitics of each corner
+(``flow/report_eco1.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - into D (worst from ``m_axi_arready``)
+     - +22.8 ps
+     - +64.5 ps
+     - +176.2 ps
+     - +24.0 ps
+   * - from the register (to ``m_axi_arqos[3]``)
+     - +152.4 ps
+     - +107.5 ps
+     - +242.1 ps
+     - +45.6 ps
+
+The delay on ``hold`` costs the setup path 73 ps at SS, so it is the
+register's worst setup path (``axi/hold23291`` 56.5 ps and the ``BUFx4``
+48.8 ps). The slew at the register's clock pin is 13.5 ps at SS and 8.4 ps at
+FF. The block's worst paths did not move: the flow's final report reads
+setup +1.7 ps and hold +3.2 ps at FF, as in R15.
+
+Port registers
+--------------
+
+The clock reaches the new register at 382.3 ps at SS, 25.2 ps after the
+mean of the 619 AXI port registers (357.1 ps), and at 207.3 ps at FF,
+10.6 ps after their mean. The largest offset in the group is 40.4 ps at SS
+and 26.5 ps at FF, the same as in R15 without the new register: the latest
+are ``axi/m_axi_wvalid``, ``axi/m_axi_wlast`` and ``axi/aw_loaded_q`` on
+``clknet_leaf_15_core_clk_regs`` (397.5 ps). That is over the plan's 30 ps
+(22.7 ps in R13). Sign-off's port skew, at 50 ps, passes. The useful-skew
+step did not move these registers, and we have not read why their leaf is
+late in release 1.1's tree. The base is frozen, so it stays as a listed
+weakness.
+
+Checks
+------
+
+``scripts/reset_xcheck`` on the ECO netlist first failed on ``scan_out``,
+which the stitched netlist drives from the last flop of each chain::
+
+   FAIL together (core_rst_n low 0-40 ns, ctl_rst_n low 0-40 ns): 1 of 30 outputs unknown
+       scan_out first unknown at 40.000 ns
+
+``scan_out`` holds data only in shift, so the check now takes it out when
+told (``--chain-output scan_out``, which fails on a port that does not
+exist), and then passes in all three reset orders with ``m_axi_arqos``
+among the 29 outputs judged. The scan shift simulation passes on the ECO
+database (16 chains, 12,408 flops). The new register is in no chain, so the
+scan test covers neither it nor the five gates in front of it, nor the new
+branches of ``net1163``, ``net3820`` and ``axi/net23290``.
+
+The first sign-off run of the ECO configuration failed one item::
+
+   FAIL  frozen       6 of 7 items passed, 194 s
+           fail clock_tree: 1 changes: spare_33_flop_0 (removed)
+
+The renamed flop leaves the tree under its spare name and joins it under the
+register's name. Both names are now listed under ``except`` with their
+reason. The base layers passed: the same cells in the same places.
