@@ -188,7 +188,7 @@ ECO1_LEFS := $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_R_1x_220121a asap
 eco1-report:
 	mkdir -p $(ECO1_REPORTS)
 	python3 scripts/eco_routes.py $(ECO_RESULTS)/6_final.def $(ECO1_RESULTS)/6_final.def $(ECO1_LEFS) \
-	  > $(ECO1_REPORTS)/eco1_routes.txt
+	  --cells-unchanged > $(ECO1_REPORTS)/eco1_routes.txt
 	cells=$$(awk '/^connections changed/ {listed = 1; next} listed && NF == 0 {listed = 0} listed {print "--cell", $$1}' \
 	  $(ECO1_REPORTS)/eco1_routes.txt | sort -u); \
 	nets=$$(awk 'NF == 0 {exit} $$2 == "rerouted" || $$2 == "new" {print "--net", $$1}' $(ECO1_REPORTS)/eco1_routes.txt); \

@@ -157,8 +157,8 @@ Hand-off views
 ==============
 
 ``make views`` writes the views into ``build/views``. They all come from one
-database, the ECO result ``6_final.odb`` of run R15, built from commit
-``66126a3`` (release 1.1), so the layout, the netlist, the parasitics and the timing
+database, ECO 1's result ``6_final.odb`` (flow variant ``eco1``) of run R18,
+built from release 1.2, so the layout, the netlist, the parasitics and the timing
 models describe the same block.
 
 .. list-table::
@@ -276,20 +276,20 @@ its arrival.
 OpenSTA adds the clock's arrival at the reference pin to an input delay and
 takes it off an output delay, the late arrival for ``-max`` and the early one
 for ``-min``, derates included. The copy does the same arithmetic once. On
-run R15's database at SS, for example, ``core_clk`` reaches its reference
-register ``correlation.lane[1].mac/out_re[6]$_DFF_P_/CLK`` at 394.6 ps late
-and 330.8 ps early, so the 650 ps AXI budget becomes these lines in
+run R18's database at SS, for example, ``core_clk`` reaches its reference
+register ``strip[6].bank_memory/staging[1].data_q[181]$_DFF_P_/CLK`` at 394.8 ps late
+and 330.7 ps early, so the 650 ps AXI budget becomes these lines in
 ``celery_hsum.func.SS.sdc``:
 
 .. code-block:: tcl
 
-   set_input_delay 1044.6444 -clock [get_clocks {core_clk}] -add_delay -max [get_ports {m_axi_rdata[0]}]
-   set_input_delay 330.8285 -clock [get_clocks {core_clk}] -add_delay -min [get_ports {m_axi_rdata[0]}]
-   set_output_delay 255.3556 -clock [get_clocks {core_clk}] -add_delay -max [get_ports {m_axi_araddr[5]}]
-   set_output_delay -330.8285 -clock [get_clocks {core_clk}] -add_delay -min [get_ports {m_axi_araddr[5]}]
+   set_input_delay 1044.7938 -clock [get_clocks {core_clk}] -add_delay -max [get_ports {m_axi_rdata[0]}]
+   set_input_delay 330.6827 -clock [get_clocks {core_clk}] -add_delay -min [get_ports {m_axi_rdata[0]}]
+   set_output_delay 255.2062 -clock [get_clocks {core_clk}] -add_delay -max [get_ports {m_axi_araddr[5]}]
+   set_output_delay -330.6827 -clock [get_clocks {core_clk}] -add_delay -min [get_ports {m_axi_araddr[5]}]
 
 The reference register is chosen again for each mode and corner, so it
-differs between the files. On run R15's database:
+differs between the files. On run R18's database:
 
 .. list-table::
    :header-rows: 1
@@ -310,9 +310,9 @@ differs between the files. On run R15's database:
    * - ``func``
      - SS
      - ``core_clk``
-     - ``correlation.lane[1].mac/out_re[6]$_DFF_P_/CLK``
-     - 394.6
-     - 330.8
+     - ``strip[6].bank_memory/staging[1].data_q[181]$_DFF_P_/CLK``
+     - 394.8
+     - 330.7
    * - ``func``
      - TT
      - ``ctl_clk``
@@ -322,7 +322,7 @@ differs between the files. On run R15's database:
    * - ``func``
      - TT
      - ``core_clk``
-     - ``correlation.lane[2].mac/out_re[21]$_DFF_P_/CLK``
+     - ``strip[6].bank_memory/staging[1].data_q[241]$_DFF_P_/CLK``
      - 278.5
      - 234.6
    * - ``func``
@@ -334,7 +334,7 @@ differs between the files. On run R15's database:
    * - ``func``
      - FF
      - ``core_clk``
-     - ``correlation.squares/re_low_low[8]$_DFF_P_/CLK``
+     - ``correlation.squares/re_low_low[7]$_DFF_P_/CLK``
      - 213.1
      - 182.6
    * - ``shift``
@@ -346,9 +346,9 @@ differs between the files. On run R15's database:
    * - ``shift``
      - SS
      - ``core_clk``
-     - ``axi/window_tag_q[0][1]$_DFFE_PP_/CLK``
-     - 410.7
-     - 351.1
+     - ``sums/f_sum[5]$_DFF_P_/CLK``
+     - 409.9
+     - 351.9
    * - ``shift``
      - TT
      - ``ctl_clk``
@@ -474,10 +474,10 @@ reach the reduced parasitics. The copy gives its port delays to 0.0001 ps,
 and OpenSTA keeps times in single precision, so the two agree to a few
 thousandths of a picosecond. A port delay counted from the wrong edge, the
 wrong arrival or the wrong corner is off by at least the gap between the
-early and late arrival (15 to 64 ps on run R15's database), and the limit of
+early and late arrival (15 to 64 ps on run R18's database), and the limit of
 0.1 ps stays far below that. The demonstration shows that a change of 0.5 ps at one port is caught.
 
-On run R15's database all 79 checks passed. Over the 7,010 values of each
+On run R18's database all 79 checks passed. Over the 7,010 values of each
 copy the largest difference was 0.002 ps (setup slack of ``m_axi_rready``,
 ``shift`` at TT), and the altered copy failed on the four values of
 ``m_axi_rdata[0]`` that its ``-max`` delay moves, by 0.5 ps each. The whole

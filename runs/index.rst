@@ -161,3 +161,12 @@ record of each run that decided something is beside this table.
      - as R15
      - as R15
      - as R15
+   * - `R17 <r17-eco1.rst>`__
+     - ``db15569`` on a copy of the build of R15
+     - ECO 1 (``eco1`` flow variant), its sign-off (every check passes but the goals on cells added and removed, and the record), scan shift and reset checks on the ECO database, views
+     - +1.7 (flow) / +920.1; new register +22.8
+     - 0 (flow)
+     - +3.2 (flow, FF); new register +24.0
+     - not run (incremental)
+     - 0 router markers, 0 DRC markers beyond stock
+     - 12,182.6 (no cell added)

@@ -173,3 +173,70 @@ The first sign-off run of the ECO configuration failed one item::
 The renamed flop leaves the tree under its spare name and joins it under the
 register's name. Both names are now listed under ``except`` with their
 reason. The base layers passed: the same cells in the same places.
+
+With the exceptions listed, the configuration's frozen table passes, and
+the sign-off command ran every other check on the ECO database::
+
+   PASS  frozen       7 of 7 items passed, 98 s
+   PASS  equiv        6 of 6 items passed, 992 s
+   PASS  rtl          7 of 7 items passed, 1089 s
+   PASS  gatesim      24 of 24 items passed, 887 s
+   PASS  faults       1 of 1 items passed, 68 s
+   FAIL  goals        5 of 7 items passed, 0 s
+           fail cells_added: 1 (at most 0)
+           fail cells_removed: 2 (at most 0)
+   SIGNOFF FAIL celery_hsum_eco1 (not signed off): 28 passed; failed: frozen, goals, record; not applicable: antenna, rebuilt, levels
+
+The fault shows the patched testbench failing on release 1.1's RTL (``BENCH
+FAIL AXI AR qos: qos 0 at 0xfffff10020, job 1 expects 8``). The record
+check had no row for the configuration yet. The two goals fail by how the
+figures are counted: by instance name, the renamed flop is one cell removed
+and one added, and the old tie cell of ``m_axi_arqos[3]``, which keeps its
+place with no pin connected, drops out of the netlist. The base layers hold
+the same cells in the same places, and ``scripts/eco_routes.py`` lists one
+rename and no cell added, removed or changed. Both goals stand in
+``signoff/pending`` as a fault of the figures.
+
+The hold path release 1.1 kept
+------------------------------
+
+Release 1.1's worst hold at sign-off, +3.2 ps at FF from
+``axi/m_axi_wdata[145]`` to the SI pin of ``axi/m_axi_wdata[212]``, was read
+on copies of R15's databases by replaying the timing ECO's second round up
+to its hold repair. The round first trimmed the AXI port registers that
+were still early. The remaining 20 registers of ``clknet_leaf_1_axi/w_clk``
+stood at 342.1 ps at SS against a limit of 342.7 ps, so they went behind a
+new buffer, ``eco_axi_trim_024216``. The new clock net has no parasitics in
+that session (its SPEF was written before the net existed, and the
+resizer warns ``EST-0027``), so the hold repair saw this endpoint at
++13.9 ps, above the 10 ps margin, and left it. After the round's routing
+and extraction, the net's 8 ps of wire and the slower slew took the
+endpoint to +3.2 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of the second round
+     - Hold at FF
+     - Capture clock at FF
+   * - Its input, with the SPEF read for each corner
+     - +20.8 ps
+     - 205.2 ps
+   * - After the trim buffers, as the hold repair saw it
+     - +13.9 ps
+     - 214.3 ps, no wire on the new net
+   * - After the 19 HB1
+     - +13.9 ps
+     - unchanged
+   * - Final database, extracted
+     - +3.2 ps
+     - 221.8 ps (8.0 ps wire, 26.7 ps slew)
+
+The 3.2 ps at the start of the round was another pin, ``axi/m_axi_wdata[27]``,
+which the round mended. The repair's setup margin and its HB1-only list play
+no part here. A fix in the next base would trim before it routes and
+extracts, then repair hold on the extracted database, place each trim buffer
+at the centre of its loads rather than at its first load, decide each leaf's
+trim once, and have the ECO target fail when the extracted hold falls short
+of the flow's margin. The base is frozen in this release, so none of that
+is done.

@@ -252,6 +252,8 @@ def main():
     parser.add_argument("before")
     parser.add_argument("after")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--cells-unchanged", action="store_true",
+                        help="fail when a cell is added, removed, moved or resized; a rename in place is allowed")
     args = parser.parse_args()
 
     routing, lef_vias = lef_layers(args.lef)
@@ -364,6 +366,13 @@ def main():
     differing = [section for section in sections if before["hashes"].get(section, hashlib.sha1()).digest()
                  != after["hashes"].get(section, hashlib.sha1()).digest()]
     print("other sections: " + ", ".join(f"{section} {'differs' if section in differing else 'unchanged'}" for section in sections))
+
+    if args.cells_unchanged:
+        changes = len(moved) + len(added) + len(gone)
+        if changes:
+            print(f"FAIL cells: {changes} cells added, removed, moved or resized")
+            return 1
+        print(f"PASS cells: none added, removed, moved or resized, {len(renames)} renamed in place")
     return 0
 
 
