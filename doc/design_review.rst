@@ -204,3 +204,11 @@ LANES 4, and they stand as known weaknesses of the bench.
    * - ``reset_both``, test-mode phase
      - The run also applies the resets with ``test_mode`` at 1, where they
        act straight from the pins with every synchronizer bypassed
+   * - ECO 1, ARQOS check
+     - The patched testbench checks ``m_axi_arqos`` on every AR handshake
+       and fails on release 1.1's RTL. Of the mutant draws of seeds 1 to 3
+       on the patched copy, only seed 3 put a mutant in the new logic
+       (``m_axi_arqos[3]`` inverted), which ``axi_err`` catches, and two
+       mutants made by hand (lost reset, ARQOS changing under a stalled AR)
+       were caught. The check's two known limits are given in
+       `Celery-HSUM block specification <plan.rst>`__, section Verification

@@ -847,8 +847,8 @@ ECO 1: read QoS
 ===============
 
 ECO 1 makes ``m_axi_arqos`` carry the job kind: 8 on every AR of a harmonic
-job and 0 on every AR of a correlation job (see the interface's AXI
-traffic section). The NoC arbitrates each pseudo-channel between its engine
+job and 0 on every AR of a correlation job (see `Celery-HSUM interface
+<interface.rst>`__, section AXI traffic). The NoC arbitrates each pseudo-channel between its engine
 and other traffic, and the harmonic summer evaluates only as fast as AXI
 refills its strips, while tile reads and plane writes are bulk traffic.
 The change is made on release 1.1's final database in the metal layers
@@ -1627,3 +1627,23 @@ review <design_review.rst>`__. The workload run prints the FIGURE lines
 the job's command being accepted to its done record. The figures it gave are
 in `Throughput`_. The coverage and mutant results, and the weaknesses that
 the bench leaves, are given in `Design review <design_review.rst>`__.
+
+For ECO 1, the memory model also checks ``m_axi_arqos`` on every AR
+handshake against the kind of the job that the read belongs to, and holds
+every AR field, ARQOS included, steady while ``arvalid`` is high and
+``arready`` low. It follows the jobs in stream order from the read ranges
+that the model writes for each case (``tests/cases/eco1``): a read belongs
+to the current job until all of that job's beats are requested or an error
+response aborts it, and a new job must find no read outstanding. ARQOS must
+also be 0 from the second ``core_clk`` edge of a core reset until the next
+AR. The ECO configuration's fault entry runs this bench on release 1.1's
+RTL, where it fails on the first read of a harmonic job.
+
+The check has two known limits. A read queued before an error that left only
+after every earlier read had returned, followed by a job of the same kind
+that reads the same beats, would be counted to the next job and fail later.
+This needs the AR channel stalled for longer than the read latency, and no
+run does that. The case generator also refuses a case in which an aborted
+job and the next one differ in ARQOS and share beats, and no current case
+does. Reads that go on after a ``ctl_rst_n`` abort are checked but not
+counted in the printed totals.

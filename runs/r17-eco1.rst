@@ -2,7 +2,7 @@ R17 ECO 1 on release 1.1's database
 ====================================
 
 Run R17 develops ECO 1 (``m_axi_arqos`` 8 on the reads of harmonic jobs;
-see the plan, section ECO 1: read QoS) on a copy of run R15's build, which
+see Celery-HSUM block specification, section ECO 1: read QoS) on a copy of run R15's build, which
 is release 1.1's. Every base stage was up to date, so only the resynthesis
 of the patched RTL and the ``eco1`` flow variant ran, on 7 threads. The
 layout change is ``flow/eco1.tcl`` on the timing ECO's final database.
@@ -133,6 +133,64 @@ register's worst setup path (``axi/hold23291`` 56.5 ps and the ``BUFx4``
 48.8 ps). The slew at the register's clock pin is 13.5 ps at SS and 8.4 ps at
 FF. The block's worst paths did not move: the flow's final report reads
 setup +1.7 ps and hold +3.2 ps at FF, as in R15.
+
+Testbench and mutants
+---------------------
+
+The patched testbench passes all 12 runs on the patched RTL. The AR
+handshakes that it checked:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ARs checked
+     - Of harmonic jobs
+     - First AR after a job of the other kind
+     - After an error
+     - First after a core reset
+   * - ``workload``
+     - 4,625
+     - 4,608
+     - 1
+     - 0
+     - 1
+   * - ``axi_err``
+     - 1,444
+     - 1,409
+     - 5
+     - 8
+     - 1
+   * - ``reset_core``
+     - 3,453
+     - 3,410
+     - 47
+     - 0
+     - 9
+   * - ``reset_both``
+     - 4,029
+     - 3,979
+     - 59
+     - 0
+     - 11
+   * - other eight runs
+     - 33 to 3,343 each
+     - 0 to 3,302
+     - 0 to 49
+     - 0
+     - 1 or 2
+
+On release 1.1's RTL the same testbench fails at once (``BENCH FAIL AXI AR
+qos: qos 0 at 0xfffff10020, job 1 expects 8``). The mutant draw of the
+patched copy (default seed) has no mutant in the new logic, and its two
+survivors lie in older logic (``sync_2ff.sv`` line 13, ``tile_buffer.sv``
+line 80), as in release 1.1. The draws of seeds 2 and 3 were also run:
+seed 2 has none in the new logic, and seed 3 inverts ``m_axi_arqos[3]``,
+which ``axi_err`` catches. Two mutants of the new register made by hand in
+a scratch copy were caught as well: a lost reset (by ``rfull``,
+``reset_core`` and ``reset_both``, "arqos 8 with no AR since core_rst_n
+fell") and ARQOS changing under a stalled AR (by 8 runs, on the stability
+check). No survivor lies in the new logic.
 
 Port registers
 --------------

@@ -13,19 +13,45 @@ OpenROAD-flow-scripts for 1.0 GHz at SS, 0.63 V and 100 C.
 
 ## Releases
 
-Release 1.1 is commit `98b0480`. Its RTL, constraints and flow are those of
-commit `66126a3`, on which run R15 (`runs/r15-release-1.1.rst`) ran
-`make signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty
-`build/`, every stage on 7 threads. Between the two, only our own
-stage-margin script, the documents and the records changed, and no stage
-of the flow reads them. Run R16 ran `make signoff SIGNOFF_ARGS=--record`
-and `signoff run signoff/celery_hsum.toml --release` on a clean checkout of
-`98b0480` with R15's build: every stage was up to date, both gave SIGNOFF
-PASS (the release bars and the lock included), and `runs/signoff.csv` came
-out equal to R15's. The figures below come from R15 unless another run is
-named. The stage margins of both clocks pass.
+Release 1.2 is commit `7a208e1`: release 1.1's database with ECO 1, a
+change made in the metal layers alone. Run R18 (`runs/r18-release-1.2.rst`)
+ran `make signoff SIGNOFF_ARGS=--record` on a clean checkout of `7a208e1`
+with an empty `build/`, every stage on 7 threads. It rebuilt release 1.1's
+database and its timing ECO, made ECO 1 on it, and ran the sign-off command
+and our own checks on both. RESULTS_R18
 
-Changes since release 1.0 (`75fc25e`, run R09):
+ECO 1 (see Celery-HSUM block specification, section ECO 1: read QoS) makes `m_axi_arqos` 8 on every
+AR of a harmonic job and 0 on every AR of a correlation job, so that the
+memory NoC can serve the strip reads of the harmonic summer ahead of bulk
+traffic. Release 1.1 sends 0 on every AR. `rtl/` and `tb/` stay release
+1.1's, and the change to them is a patch in `eco/eco1/` that `make` applies
+to a copy under `build/eco1/`. `flow/eco1.tcl` makes it on release 1.1's
+final database as the flow variant `eco1`, which
+`signoff/celery_hsum_eco1.toml` signs off with the same limits and a
+`[frozen]` table. What it cost, from R18:
+
+COST_TABLE
+
+Two goals of the ECO configuration stand open as faults of the command, in
+`signoff/pending`: the figures `cells_added` (1) and `cells_removed` (2)
+count cells by name, so the spare flop that takes the register's name
+counts as one cell removed and one added, and the tie cell cut from
+`m_axi_arqos[3]`, which keeps its place, drops out of the netlist. Sign-off's
+own base-layer comparison finds the same cells in the same places. Our
+`scripts/eco_routes.py --cells-unchanged` stands in for the two goals
+(`make eco1-report`) and passes with one rename in place and no cell added,
+removed, moved or resized. The ECO configuration is therefore not signed
+off (SIGNOFF OPEN), though every check of the command but these two
+passes.
+
+Release 1.1 stays buildable: clone the repository, `git checkout 98b0480`,
+and run `make signoff` with an empty `build/` (runs R15 and R16). At release
+1.2 the base stages are unchanged, so `signoff run signoff/celery_hsum.toml`
+judges release 1.1's database, and `make views VIEW_VARIANT=eco` writes its
+views. Release 1.0 builds the same way from `75fc25e`, whose Makefile
+default is 8 threads, the count of its runs.
+
+Changes in release 1.1, against release 1.0 (run R09):
 
 * The flow times clock gate enables against an estimate of the gate's early
   clock before the tree, puts the stream ports' hold delay behind the port
@@ -34,23 +60,18 @@ Changes since release 1.0 (`75fc25e`, run R09):
   margins.
 * 59 spare-cell groups (1,121 cells, 132.5 um2, 1.1% of the standard-cell
   area) for metal-only fixes, placed by query after global placement and
-  fixed before repair (runs R14 and R15; see the plan, section Spare cells).
+  fixed before repair (runs R14 and R15; see Celery-HSUM block specification, section Spare cells).
 * The final report's grid analysis is fed at the bump sites of the sign-off
   configuration, with the SRAM power of the limits (run R14).
-* The ECO repairs hold up to the flow's margin, with HB1 (run R14). In R15
-  one scan shift path kept +3.2 ps at FF after both rounds.
+* The ECO repairs hold up to the flow's margin, with HB1 (run R14).
 * `make views` writes a stand-alone SDC of each mode for each corner, with
   the port delays as plain numbers, and checks them port by port against the
   source SDC on the final database (see the integration notes).
 * 7 threads are the Makefile's default, the count of every run since R11.
 
-Release 1.0 stays buildable from its own commit: clone the repository,
-`git checkout 75fc25e`, and run `make signoff` with an empty `build/`. At
-that commit the Makefile's default is 8 threads, the count of its runs.
-
-**The block is not signed off**, because one of the project's own checks
-misses, which the command does not judge. It stands in `signoff/pending`
-with its best figure and cause:
+**The block is not signed off.** Besides the two goals above, one of the
+project's own checks misses, which the command does not judge. It stands
+in `signoff/pending` with its best figure and cause:
 
 * RC correlation, after three attempts: 38.7% of nets over 20 um have an
   estimated wire delay within 10% of extracted, against 90% (R15; 38.4% to
@@ -58,6 +79,21 @@ with its best figure and cause:
   5%. The miss is coupling, about half of each net's capacitance, which
   follows its neighbours and which one value per layer cannot carry. The
   global-route WNS part passes (11.7 ps).
+
+Other weaknesses that stay open, all in release 1.1's base, which this
+release leaves frozen:
+
+* The AXI port registers spread 40.4 ps around their mean at SS, over the
+  plan's 30 ps (22.7 ps in R13). The latest, `m_axi_wvalid`, `m_axi_wlast`
+  and `aw_loaded_q`, share one late leaf of the tree, and the cause is not
+  read. Sign-off's port skew passes at 50 ps. ECO 1's register is 25.2 ps
+  after the mean.
+* Hold at sign-off is +3.2 ps, on a scan shift path whose capture clock the
+  timing ECO's second round moved with a trim buffer that its hold repair
+  saw without parasitics (cause read in run R17). Setup is +2.1 ps on the
+  AW path (run R14).
+* ECO 1's register joins no scan chain, so the scan test covers neither it
+  nor its five gates. Only the functional test does.
 
 The RTL is frozen at commit `4c90d37`: 75,005 synthesized cells, 9,900.6 um2
 of standard cells and 9,831 um2 of SRAM outlines, which at 53% starting
@@ -104,11 +140,12 @@ Figures come from run R15 unless another run is named.
 | `sim/` | behavioural models of the two SRAM macros, for our own simulations |
 | `tb/` | the self-checking top-level bench `celery_hsum_tb` |
 | `model/` | the Python reference model and the case generator |
-| `tests/` | model tests, and `tests/cases/` with the generated bench cases |
+| `tests/` | model tests, and `tests/cases/` with the generated bench cases (ECO 1's read ranges in `tests/cases/eco1/`) |
+| `eco/` | ECO 1's patches to the RTL and testbench, its design file and the make fragment that applies them |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | OpenROAD-flow-scripts settings, the platform set-up and the hook scripts |
-| `scripts/` | our own checks: floorplan targets, scan shift, four-state reset, SLVT share, stage margins, RC correlation and its breakdown, the platform against the kit, the hand-off views |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `scripts/` | our own checks: floorplan targets, scan shift, four-state reset, SLVT share, stage margins, RC correlation and its breakdown, the platform against the kit, the hand-off views, and the comparison and picture of an ECO |
+| `signoff/` | the sign-off configurations of release 1.1's database and of ECO 1, the locked limits and the pending list |
 | `doc/` | specification, interface, review table, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 
@@ -117,7 +154,8 @@ Figures come from run R15 unless another run is named.
 The project needs the machine's `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with its ASAP7 platform, Yosys with `read_slang`,
 OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout and Python 3 with
-pytest. `scripts/install_tools.sh` checks for them and installs pytest.
+pytest, and `patch`. `scripts/install_tools.sh` checks for them and
+installs pytest and `patch`.
 
 ## Test command
 
@@ -127,20 +165,25 @@ make ci
 
 This is what `.ci/run` calls. It runs the model tests,
 `signoff run signoff/celery_hsum.toml --only lock,design,bench,mutants,coverage`,
-the flow through global placement (with the platform compared against the
-kit), `signoff run --early` on the placed database and
-`scripts/check_floorplan.tcl` on it. On a clean checkout of `9c9146d`, with
-an empty `HOME`, `.ci/run` took 14 minutes 37 seconds on this machine (7
-threads), with run R15 beside it.
+the same for ECO 1 with `--only lock,design,bench` on the patched copy
+(`make eco1-sources`), the flow through global placement (with the platform
+compared against the kit), `signoff run --early` on the placed database and
+`scripts/check_floorplan.tcl` on it. CI_TIME
 
 Every stage and check runs on `NUM_CORES` threads, 7 by default, which is
 the count of every run recorded since R11. Runs with the same inputs and
-thread count have given the same databases (R12 and R13).
+thread count have given the same databases (R12 and R13, R15 and R18).
 
 Stage targets are `make platform`, `synth`, `floorplan`, `place`, `cts`,
-`grt`, `route`, `final`, `eco`, `views` and `signoff`; each stage redoes
-only when the content of its inputs changes. `make signoff` runs the
-sign-off command on the ECO database and then our own checks
-(`scripts/scan_shift_check`, `scripts/reset_xcheck`, `make metrics`).
-`make signoff SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`.
-`build/` holds every result and is never committed.
+`grt`, `route`, `final`, `eco`, `eco1`, `views` and `signoff`; each stage
+redoes only when the content of its inputs changes. `make eco1` synthesizes
+the patched RTL for equivalence, makes ECO 1 on the timing ECO's database,
+and writes `eco1_routes.txt` and a picture of the ECO's region into its
+reports (`make eco1-report`). `make signoff` runs the sign-off command on
+release 1.1's database and then our own checks (`scripts/scan_shift_check`,
+`scripts/reset_xcheck`, `make metrics`), and then the command, the scan
+shift and reset checks and `flow/report_eco1.tcl` on ECO 1's database.
+`make signoff SIGNOFF_ARGS=--record` also writes both configurations' rows
+of `runs/signoff.csv`. `make views` writes the hand-off views of ECO 1
+(`VIEW_VARIANT=eco` gives release 1.1's). `build/` holds every result and
+is never committed.
