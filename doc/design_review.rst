@@ -206,9 +206,10 @@ LANES 4, and they stand as known weaknesses of the bench.
        act straight from the pins with every synchronizer bypassed
    * - ECO 1, ARQOS check
      - The patched testbench checks ``m_axi_arqos`` on every AR handshake
-       and fails on release 1.1's RTL. Of the mutant draws of seeds 1 to 3
-       on the patched copy, only seed 3 put a mutant in the new logic
+       and fails on release 1.1's RTL. Of the mutant draws on the patched
+       copy with the default seed and seeds 2 and 3, only seed 3 put a
+       mutant in the new logic
        (``m_axi_arqos[3]`` inverted), which ``axi_err`` catches, and two
-       mutants made by hand (lost reset, ARQOS changing under a stalled AR)
-       were caught. The check's two known limits are given in
+       mutants made by hand in a scratch copy (lost reset, ARQOS changing
+       under a stalled AR, not kept in the repository) were caught. The check's two known limits are given in
        `Celery-HSUM block specification <plan.rst>`__, section Verification

@@ -606,7 +606,9 @@ Scan
 The block is full scan. After floorplanning every flop without an
 asynchronous reset is swapped for its scan twin (SDFH of the same drive and
 Vt flavour), and after global placement the chains are stitched by location
-(run R02).
+(run R02). From release 1.2 one flop is not scanned: ECO 1's ARQOS register
+is a spare ``DFFHQNx1``, which has no scan input, so it cannot join a chain
+in the metal layers alone.
 
 .. list-table::
    :header-rows: 1
@@ -846,11 +848,13 @@ group as a black bar.
 ECO 1: read QoS
 ===============
 
-ECO 1 makes ``m_axi_arqos`` carry the job kind: 8 on every AR of a harmonic
-job and 0 on every AR of a correlation job (see `Celery-HSUM interface
-<interface.rst>`__, section AXI traffic). The NoC arbitrates each pseudo-channel between its engine
-and other traffic, and the harmonic summer evaluates only as fast as AXI
-refills its strips, while tile reads and plane writes are bulk traffic.
+ECO 1 makes ``m_axi_arqos`` carry the job kind. Every AR of a harmonic job
+carries 8, and every AR of a correlation job carries 0 (see `Celery-HSUM
+interface <interface.rst>`__, section AXI traffic). The NoC arbitrates each
+pseudo-channel between its engine and other traffic, and the harmonic
+summer evaluates only as fast as AXI refills its strips, while tile reads
+and plane writes are bulk traffic. An ARQOS of 8 lets the NoC serve the
+strip reads ahead of that bulk traffic.
 The change is made on release 1.1's final database in the metal layers
 alone, from the cells of one spare group.
 
@@ -898,9 +902,11 @@ the ``m_axi_arqos[3]`` pin (``spare_33``, among the AR port registers):
 ``hold`` is the NOR2 of the ``arvalid`` register's QN and the buffered
 ``arready``, which synthesis already builds for the AR registers. The
 ``m_axi_arqos[3]`` tie cell of release 1.1 is cut from the port and stays in
-place. The flop joins no scan chain, so the scan test covers neither it nor
-the five gates in front of it, nor the new branches of the four existing
-nets that feed them. Only the functional test covers them.
+place. The flop joins no scan chain, because a spare flop has no scan
+input. The scan test therefore covers neither it nor the five gates around
+it (four in front, the port inverter behind), nor the new branches of
+``net1163``, ``net3820``, ``axi/net23290`` and the ``ar_clk`` leaf. Only the
+functional test covers them.
 
 The script finds every object by query, cuts the spare inputs from their
 tie nets, rewires, renames the flop so that equivalence pairs it with the
@@ -1634,9 +1640,10 @@ every AR field, ARQOS included, steady while ``arvalid`` is high and
 ``arready`` low. It follows the jobs in stream order from the read ranges
 that the model writes for each case (``tests/cases/eco1``): a read belongs
 to the current job until all of that job's beats are requested or an error
-response aborts it, and a new job must find no read outstanding. ARQOS must
-also be 0 from the second ``core_clk`` edge of a core reset until the next
-AR. The ECO configuration's fault entry runs this bench on release 1.1's
+response aborts it, and a new job must find no read outstanding. The bench
+samples at each ``core_clk`` edge, so it checks ARQOS from the second edge
+of a core reset, which shows the value that the first edge loaded, until
+the next AR. The ECO configuration's fault entry runs this bench on release 1.1's
 RTL, where it fails on the first read of a harmonic job.
 
 The check has two known limits. A read queued before an error that left only
@@ -1645,5 +1652,8 @@ that reads the same beats, would be counted to the next job and fail later.
 This needs the AR channel stalled for longer than the read latency, and no
 run does that. The case generator also refuses a case in which an aborted
 job and the next one differ in ARQOS and share beats, and no current case
-does. Reads that go on after a ``ctl_rst_n`` abort are checked but not
-counted in the printed totals.
+does, so that combination is not tested. Reads that go on after a
+``ctl_rst_n`` abort are checked but not counted in the printed totals.
+ECO 1 is verified for the ARQOS value on every AR and for its stability
+under a stalled AR. Its effect on harmonic throughput depends on the NoC,
+which the bench does not model, and is not measured.

@@ -135,11 +135,12 @@ parasitics of its own session, and the second began at::
 
    eco: worst setup 1.7 ps, worst hold 3.2 ps, 0 slew and capacitance violations
 
-and inserted 19 more. The 3.2 ps at its start belonged to another scan
-pin (``axi/m_axi_wdata[27]``), which the round mended. The endpoint above
-reached +3.2 ps only later in that round, when a trim buffer that the round
-added came into the extracted parasitics (the cause is read in run R17).
-The flow's report after the ECO reads the same +3.2 ps
+and inserted 19 more, but that endpoint kept +3.2 ps. We did not find why
+the repair left it. (Run R17 later traced it. The 3.2 ps at the start of
+the round was another scan pin, ``axi/m_axi_wdata[27]``, which the round
+mended, and the endpoint above reached +3.2 ps only after the round's
+routing, through a trim buffer that its hold repair saw without
+parasitics.) The flow's report after the ECO reads the same +3.2 ps
 (+2.5 ps in the stock report's single read of the SPEF), against the flow's
 margin of 10 ps. Sign-off passes it. Before R14's change the ECO read +7.6
 ps and repaired nothing at all.

@@ -1,8 +1,9 @@
 R17 ECO 1 on release 1.1's database
 ====================================
 
-Run R17 develops ECO 1 (``m_axi_arqos`` 8 on the reads of harmonic jobs;
-see Celery-HSUM block specification, section ECO 1: read QoS) on a copy of run R15's build, which
+Run R17 develops ECO 1, which sends ``m_axi_arqos`` 8 on the reads of
+harmonic jobs (see Celery-HSUM block specification, section ECO 1: read
+QoS), on a copy of run R15's build, which
 is release 1.1's. Every base stage was up to date, so only the resynthesis
 of the patched RTL and the ``eco1`` flow variant ran, on 7 threads. The
 layout change is ``flow/eco1.tcl`` on the timing ECO's final database.
@@ -14,7 +15,7 @@ The first script built the register from five cells of spare group
 ``spare_33``, which stands among the AR port registers 3.7 um below the
 ``m_axi_arqos[3]`` pin. It took ``hold`` straight from its NOR2. Detailed
 routing went from 40 violations to 0 in one iteration, and the flow's
-timing of the new register, with the extracted parasitics of each corner,
+timing of the new register, with the extracted SPEF read at each corner,
 missed hold at FF::
 
    report_eco1: setup slow: to D 96.1 ps, from the register 151.8 ps
@@ -22,8 +23,10 @@ missed hold at FF::
 
 The short path starts at ``m_axi_arready``, whose input delay is 0 at the
 early edge, and runs through the input buffer, the NOR2, the OAI22 and the
-AND2 to D (236.9 ps against a required 243.0 ps). The clock reaches the new
-register through the ``ar_clk`` gate, 224.2 ps at FF. The AR address
+AND2 to D (236.9 ps against a required 243.0 ps). In that path report the
+capture clock reaches the new register through the ``ar_clk`` gate at
+224.2 ps at FF, counted from the ideal edge with the clock port's own
+input delay. The AR address
 registers have the same path, and the flow's hold repair had put
 ``axi/hold23291`` on their branch of ``hold``. The script now takes ``hold``
 after that buffer and through the group's ``BUFx4``. No cell is added for
@@ -102,11 +105,12 @@ No other net changed, so the router moved no neighbour. ``net3820`` grew
 most, since ``jobs/harm_q`` stands 40 um south of the group. Detailed
 routing went from 38 violations to 0 in one iteration, in 6 minutes 32
 seconds. The picture shows the region, with the ECO cells in yellow and the
-wires of the touched nets by layer:
+wires of the touched nets by layer (drawn by ``scripts/eco_picture.py`` in
+``make eco1-report``):
 
 .. image:: images/r17-eco1-region.png
 
-Timing of the new register, with the extracted parasitics of each corner
+Timing of the new register, with the extracted SPEF read at each corner
 (``flow/report_eco1.tcl``):
 
 .. list-table::
@@ -128,9 +132,10 @@ Timing of the new register, with the extracted parasitics of each corner
      - +242.1 ps
      - +45.6 ps
 
-The delay on ``hold`` costs the setup path 73 ps at SS, so it is the
-register's worst setup path (``axi/hold23291`` 56.5 ps and the ``BUFx4``
-48.8 ps). The slew at the register's clock pin is 13.5 ps at SS and 8.4 ps at
+The worst setup slack into D fell by 73 ps at SS, from +96.1 to +22.8 ps,
+and its path now runs through ``axi/hold23291`` (56.5 ps) and the ``BUFx4``
+(48.8 ps). The script's list of the new logic's input nets leaves out the
+``BUFx4``'s input, ``axi/net23290``, which this worst path covers. The slew at the register's clock pin is 13.5 ps at SS and 8.4 ps at
 FF. The block's worst paths did not move: the flow's final report reads
 setup +1.7 ps and hold +3.2 ps at FF, as in R15.
 
@@ -187,7 +192,7 @@ survivors lie in older logic (``sync_2ff.sv`` line 13, ``tile_buffer.sv``
 line 80), as in release 1.1. The draws of seeds 2 and 3 were also run:
 seed 2 has none in the new logic, and seed 3 inverts ``m_axi_arqos[3]``,
 which ``axi_err`` catches. Two mutants of the new register made by hand in
-a scratch copy were caught as well: a lost reset (by ``rfull``,
+a scratch copy, which the repository does not keep, were caught as well: a lost reset (by ``rfull``,
 ``reset_core`` and ``reset_both``, "arqos 8 with no AR since core_rst_n
 fell") and ARQOS changing under a stalled AR (by 8 runs, on the stability
 check). No survivor lies in the new logic.
@@ -197,14 +202,16 @@ Port registers
 
 The clock reaches the new register at 382.3 ps at SS, 25.2 ps after the
 mean of the 619 AXI port registers (357.1 ps), and at 207.3 ps at FF,
-10.6 ps after their mean. The largest offset in the group is 40.4 ps at SS
+10.6 ps after their mean. These arrivals are the clock latencies that the
+sign-off constraints count port budgets from, without the clock port's
+input delay. The largest offset in the group is 40.4 ps at SS
 and 26.5 ps at FF, the same as in R15 without the new register: the latest
 are ``axi/m_axi_wvalid``, ``axi/m_axi_wlast`` and ``axi/aw_loaded_q`` on
 ``clknet_leaf_15_core_clk_regs`` (397.5 ps). That is over the plan's 30 ps
 (22.7 ps in R13). Sign-off's port skew, at 50 ps, passes. The useful-skew
 step did not move these registers, and we have not read why their leaf is
-late in release 1.1's tree. The base is frozen, so it stays as a listed
-weakness.
+late in release 1.1's tree, so the cause has not been found. The base is
+frozen, so it stays as a listed weakness.
 
 Checks
 ------
@@ -220,22 +227,14 @@ told (``--chain-output scan_out``, which fails on a port that does not
 exist), and then passes in all three reset orders with ``m_axi_arqos``
 among the 29 outputs judged. The scan shift simulation passes on the ECO
 database (16 chains, 12,408 flops). The new register is in no chain, so the
-scan test covers neither it nor the five gates in front of it, nor the new
-branches of ``net1163``, ``net3820`` and ``axi/net23290``.
+scan test covers neither it nor the five gates around it (four in front,
+the port inverter behind), nor the new branches of ``net1163``,
+``net3820``, ``axi/net23290`` and the ``ar_clk`` leaf.
 
-The first sign-off run of the ECO configuration failed one item::
+The whole sign-off run of the ECO configuration gave::
 
    FAIL  frozen       6 of 7 items passed, 194 s
            fail clock_tree: 1 changes: spare_33_flop_0 (removed)
-
-The renamed flop leaves the tree under its spare name and joins it under the
-register's name. Both names are now listed under ``except`` with their
-reason. The base layers passed: the same cells in the same places.
-
-With the exceptions listed, the configuration's frozen table passes, and
-the sign-off command ran every other check on the ECO database::
-
-   PASS  frozen       7 of 7 items passed, 98 s
    PASS  equiv        6 of 6 items passed, 992 s
    PASS  rtl          7 of 7 items passed, 1089 s
    PASS  gatesim      24 of 24 items passed, 887 s
@@ -245,6 +244,16 @@ the sign-off command ran every other check on the ECO database::
            fail cells_removed: 2 (at most 0)
    SIGNOFF FAIL celery_hsum_eco1 (not signed off): 28 passed; failed: frozen, goals, record; not applicable: antenna, rebuilt, levels
 
+The renamed flop leaves the tree under its spare name and joins it under the
+register's name. Both names are now listed under ``except`` with their
+reason, and the frozen table then passes on its own run (``--only
+frozen,goals``)::
+
+   PASS  frozen       7 of 7 items passed, 98 s
+           pass base_layers: 0 changes
+           pass clock_tree: 0 changes
+           note: clock_tree: frozen.except allows 2 changes
+
 The fault shows the patched testbench failing on release 1.1's RTL (``BENCH
 FAIL AXI AR qos: qos 0 at 0xfffff10020, job 1 expects 8``). The record
 check had no row for the configuration yet. The two goals fail by how the
@@ -253,7 +262,12 @@ and one added, and the old tie cell of ``m_axi_arqos[3]``, which keeps its
 place with no pin connected, drops out of the netlist. The base layers hold
 the same cells in the same places, and ``scripts/eco_routes.py`` lists one
 rename and no cell added, removed or changed. Both goals stand in
-``signoff/pending`` as a fault of the figures.
+``signoff/pending`` as a fault of the figures, and
+``scripts/eco_routes.py --cells-unchanged`` stands in for them. It passes
+on ECO 1 and fails on release 1.1's base against its timing ECO::
+
+   PASS cells: none added, removed, moved or resized, 1 renamed in place
+   FAIL cells: 873 cells added, removed, moved or resized
 
 The hold path release 1.1 kept
 ------------------------------

@@ -13,14 +13,16 @@ OpenROAD-flow-scripts for 1.0 GHz at SS, 0.63 V and 100 C.
 
 ## Releases
 
-Release 1.2 is commit `7a208e1`: release 1.1's database with ECO 1, a
-change made in the metal layers alone. Run R18 (`runs/r18-release-1.2.rst`)
+Release 1.2 is commit `7a208e1`. It is release 1.1's database with ECO 1,
+which changes the metal layers alone. Later commits change only documents
+and records, which no stage reads. Run R18
 ran `make signoff SIGNOFF_ARGS=--record` on a clean checkout of `7a208e1`
 with an empty `build/`, every stage on 7 threads. It rebuilt release 1.1's
 database and its timing ECO, made ECO 1 on it, and ran the sign-off command
 and our own checks on both. RESULTS_R18
 
-ECO 1 (see Celery-HSUM block specification, section ECO 1: read QoS) makes `m_axi_arqos` 8 on every
+ECO 1 (see Celery-HSUM block specification, section ECO 1: read QoS) makes
+`m_axi_arqos` 8 on every
 AR of a harmonic job and 0 on every AR of a correlation job, so that the
 memory NoC can serve the strip reads of the harmonic summer ahead of bulk
 traffic. Release 1.1 sends 0 on every AR. `rtl/` and `tb/` stay release
@@ -32,17 +34,15 @@ final database as the flow variant `eco1`, which
 
 COST_TABLE
 
-Two goals of the ECO configuration stand open as faults of the command, in
-`signoff/pending`: the figures `cells_added` (1) and `cells_removed` (2)
-count cells by name, so the spare flop that takes the register's name
-counts as one cell removed and one added, and the tie cell cut from
-`m_axi_arqos[3]`, which keeps its place, drops out of the netlist. Sign-off's
-own base-layer comparison finds the same cells in the same places. Our
+Two goals of the ECO configuration stand open in `signoff/pending` as
+faults of the command. The figures `cells_added` (1) and `cells_removed` (2)
+count cells by name. The spare flop that takes the register's name
+therefore counts once as removed and once as added, and the tie cell cut
+from `m_axi_arqos[3]` keeps its place but drops out of the netlist. The
+command's base-layer comparison finds the same cells in the same places.
 `scripts/eco_routes.py --cells-unchanged` stands in for the two goals
 (`make eco1-report`) and passes with one rename in place and no cell added,
-removed, moved or resized. The ECO configuration is therefore not signed
-off (SIGNOFF OPEN), though every check of the command but these two
-passes.
+removed, moved or resized. VERDICT_ECO1
 
 Release 1.1 stays buildable: clone the repository, `git checkout 98b0480`,
 and run `make signoff` with an empty `build/` (runs R15 and R16). At release
@@ -60,10 +60,11 @@ Changes in release 1.1, against release 1.0 (run R09):
   margins.
 * 59 spare-cell groups (1,121 cells, 132.5 um2, 1.1% of the standard-cell
   area) for metal-only fixes, placed by query after global placement and
-  fixed before repair (runs R14 and R15; see Celery-HSUM block specification, section Spare cells).
+  fixed before repair (runs R14 and R15; see Celery-HSUM block
+  specification, section Spare cells).
 * The final report's grid analysis is fed at the bump sites of the sign-off
   configuration, with the SRAM power of the limits (run R14).
-* The ECO repairs hold up to the flow's margin, with HB1 (run R14).
+* The timing ECO repairs hold up to the flow's margin, with HB1 (run R14).
 * `make views` writes a stand-alone SDC of each mode for each corner, with
   the port delays as plain numbers, and checks them port by port against the
   source SDC on the final database (see the integration notes).
@@ -85,15 +86,23 @@ release leaves frozen:
 
 * The AXI port registers spread 40.4 ps around their mean at SS, over the
   plan's 30 ps (22.7 ps in R13). The latest, `m_axi_wvalid`, `m_axi_wlast`
-  and `aw_loaded_q`, share one late leaf of the tree, and the cause is not
-  read. Sign-off's port skew passes at 50 ps. ECO 1's register is 25.2 ps
+  and `aw_loaded_q`, share one late leaf of the tree, and the cause has
+  not been found. Sign-off's port skew passes at 50 ps. ECO 1's register is 25.2 ps
   after the mean.
 * Hold at sign-off is +3.2 ps, on a scan shift path whose capture clock the
   timing ECO's second round moved with a trim buffer that its hold repair
-  saw without parasitics (cause read in run R17). Setup is +2.1 ps on the
+  saw without parasitics (traced in run R17). Setup is +2.1 ps on the
   AW path (run R14).
-* ECO 1's register joins no scan chain, so the scan test covers neither it
-  nor its five gates. Only the functional test does.
+* ECO 1's register joins no scan chain, since a spare flop has no scan
+  input, so the scan test covers neither it nor its five gates. Only the
+  functional test does.
+* ECO 1 is verified for the ARQOS value on every AR and its stability under
+  a stalled AR. Its effect on harmonic throughput depends on the NoC, which
+  the bench does not model, and is not measured.
+* For ECO 1, CI runs the lock, design and bench checks. Mutants and
+  coverage of the patched copy run in `make signoff`, and our metrics
+  (SLVT share, stage margins, RC correlation, floorplan) are not repeated
+  on ECO 1's database, whose cells and places are release 1.1's.
 
 The RTL is frozen at commit `4c90d37`: 75,005 synthesized cells, 9,900.6 um2
 of standard cells and 9,831 um2 of SRAM outlines, which at 53% starting
