@@ -201,19 +201,23 @@ CHECKS := signoff scan_shift_check reset_xcheck metrics signoff_eco1 scan_shift_
 CHAINS := $(FLOW_DIR)/reports/asap7/celery_hsum/base/3_scan_chains.rpt
 RECORD = 2>&1 | tee build/$(1).log; test $${PIPESTATUS[0]} -eq 0 && echo PASS > build/$(1).result || echo FAIL > build/$(1).result
 
+# The command exits 0 on SIGNOFF OPEN too, so its result is the verdict word of its last line
+VERDICT = 2>&1 | tee build/$(1).log; verdict=$$(tail -n 1 build/$(1).log | awk '$$1 == "SIGNOFF" {print $$2}'); \
+  echo $${verdict:-FAIL} > build/$(1).result
+
 signoff: $(ECO_RESULTS)/6_final.gds $(ECO1_RESULTS)/6_final.gds
-	signoff run signoff/celery_hsum.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) $(call RECORD,signoff)
+	signoff run signoff/celery_hsum.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) $(call VERDICT,signoff)
 	scripts/scan_shift_check $(ECO_RESULTS)/6_final.odb $(CHAINS) $(call RECORD,scan_shift_check)
 	scripts/reset_xcheck $(RESULTS)/1_2_yosys.v $(call RECORD,reset_xcheck)
 	$(MAKE) -k metrics $(call RECORD,metrics)
-	signoff run signoff/celery_hsum_eco1.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) $(call RECORD,signoff_eco1)
+	signoff run signoff/celery_hsum_eco1.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) $(call VERDICT,signoff_eco1)
 	scripts/scan_shift_check $(ECO1_RESULTS)/6_final.odb $(CHAINS) --work build/dft/scan_shift_eco1 \
 	  $(call RECORD,scan_shift_check_eco1)
 	scripts/reset_xcheck $(ECO1_RESULTS)/6_final.v --chain-output scan_out --work build/dft/reset_xcheck_eco1 \
 	  $(call RECORD,reset_xcheck_eco1)
 	$(ECO1) run RUN_SCRIPT=$(CURDIR)/flow/report_eco1.tcl RUN_LOG_NAME_STEM=6_4_report_eco1 $(call RECORD,report_eco1)
 	@grep -H . $(CHECKS:%=build/%.result)
-	@! grep -q FAIL $(CHECKS:%=build/%.result)
+	@! grep -qvx PASS $(CHECKS:%=build/%.result)
 
 # Own checks of the targets that sign-off does not measure: SLVT share, stage margins and RC
 # correlation (the floorplan and scan targets are check-floorplan's)

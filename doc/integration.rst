@@ -481,7 +481,11 @@ On run R18's database all 79 checks passed. Over the 7,010 values of each
 copy the largest difference was 0.002 ps (setup slack of ``m_axi_rready``,
 ``shift`` at TT), and the altered copy failed on the four values of
 ``m_axi_rdata[0]`` that its ``-max`` delay moves, by 0.5 ps each. The whole
-of ``make views`` took 24 minutes on 7 threads, beside the sign-off run.
+of ``make views`` took 26 minutes on 7 threads, beside a sign-off run.
+Release 1.1's views, from the timing ECO's database, are written by ``make
+views VIEW_VARIANT=eco``. They differ from ECO 1's in ``m_axi_arqos[3]``,
+which release 1.1 ties low, and in the reference registers, since the new
+register moves the mean arrival.
 
 Not checked
 ===========

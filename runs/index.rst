@@ -170,3 +170,12 @@ record of each run that decided something is beside this table.
      - not run (incremental)
      - 0 router markers, 0 DRC markers beyond stock
      - 12,182.6 (no cell added)
+   * - `R18 <r18-release-1.2.rst>`__
+     - ``7a208e1`` (release 1.2), clean checkout beside the locked files, empty build
+     - GDS, timing ECO, ECO 1, whole sign-off of both databases and ``--release`` of both, views; release 1.1's database SIGNOFF PASS (29 with ``--release``), ECO 1's SIGNOFF OPEN on the two goals (SIGNOFF FAIL with ``--release``); own checks fail on RC correlation only
+     - +2.1 (sign-off), ECO 1 +2.0 / +920.1
+     - 0 (flow, after the timing ECO)
+     - +3.2 (sign-off, FF) in both
+     - 0 (global route)
+     - 0 router markers, 0 DRC markers beyond stock, in both
+     - 12,182.6 (59.7% utilization) in both

@@ -9,7 +9,7 @@ harmonics of every fundamental and reports the sums over threshold on its
 candidate stream. It is one flat block in ASAP7, built with
 OpenROAD-flow-scripts for 1.0 GHz at SS, 0.63 V and 100 C.
 
-![Routed layout of run R15 after the ECO, cells coloured by unit, with a key to the units, the AXI and ctl_clk bands, the SRAM roles, the spare-cell groups and the pin groups](runs/images/r15-final.png)
+![Routed layout of run R18 after ECO 1, cells coloured by unit, with a key to the units, the AXI and ctl_clk bands, the SRAM roles, the spare-cell groups and the pin groups](runs/images/r18-final.png)
 
 ## Releases
 
@@ -19,7 +19,13 @@ and records, which no stage reads. Run R18
 ran `make signoff SIGNOFF_ARGS=--record` on a clean checkout of `7a208e1`
 with an empty `build/`, every stage on 7 threads. It rebuilt release 1.1's
 database and its timing ECO, made ECO 1 on it, and ran the sign-off command
-and our own checks on both. RESULTS_R18
+and our own checks on both, in 2 hours 53 minutes. Release 1.1's database
+came out byte for byte as in run R15, and gave SIGNOFF PASS in the run (28
+checks) and with `--release` (29, the lock and the record included). ECO
+1's database gave SIGNOFF OPEN (29 checks passed, two goals open, see
+below), and with `--release`, which allows nothing open, SIGNOFF FAIL on those two goals alone (30 checks passed, the record included).
+Scan shift and the four-state reset simulation pass on both databases. Of
+our own metrics only RC correlation misses, as before.
 
 ECO 1 (see Celery-HSUM block specification, section ECO 1: read QoS) makes
 `m_axi_arqos` 8 on every
@@ -32,7 +38,18 @@ final database as the flow variant `eco1`, which
 `signoff/celery_hsum_eco1.toml` signs off with the same limits and a
 `[frozen]` table. What it cost, from R18:
 
-COST_TABLE
+| figure | release 1.1 | ECO 1 |
+|---|---|---|
+| cells | 202,896 instances with fill and taps, 59 spare groups | the same instances in the same places; six spare cells of group `spare_33` wired in (`DFFHQNx1`, `AND2x2`, `OAI22x1`, two `INVx2`, `BUFx4`), the tie cell of `m_axi_arqos[3]` cut |
+| nets | 85,707 | 5 new and 7 rerouted, on M1 to M6 (sign-off counts 12 rerouted) |
+| wire length (sign-off) | 486,400 um | 486,470 um |
+| worst setup (sign-off) | +2.1 ps | +2.0 ps |
+| worst hold (sign-off) | +3.2 ps | +3.2 ps |
+| new register (flow, extracted) | none | setup +22.8 ps into D at SS, hold +24.0 ps at FF, clock-pin slew 13.5 ps at SS |
+| power (sign-off, TT) | 95.9 mW | 95.9 mW |
+
+The layout picture of the ECO's region is in run R17's record, whose
+database R18 rebuilt exactly.
 
 Two goals of the ECO configuration stand open in `signoff/pending` as
 faults of the command. The figures `cells_added` (1) and `cells_removed` (2)
@@ -42,7 +59,9 @@ from `m_axi_arqos[3]` keeps its place but drops out of the netlist. The
 command's base-layer comparison finds the same cells in the same places.
 `scripts/eco_routes.py --cells-unchanged` stands in for the two goals
 (`make eco1-report`) and passes with one rename in place and no cell added,
-removed, moved or resized. VERDICT_ECO1
+removed, moved or resized. The ECO configuration is therefore not signed
+off. Every other check of the command passes on it, but for antenna, rebuilt
+and levels, which have nothing to judge.
 
 Release 1.1 stays buildable: clone the repository, `git checkout 98b0480`,
 and run `make signoff` with an empty `build/` (runs R15 and R16). At release
@@ -112,34 +131,38 @@ review or a failing test.
 
 ## Targets and results
 
-Figures come from run R15 unless another run is named.
-`runs/signoff.csv` holds the figures that R15's sign-off recorded.
+Figures come from run R18 unless another run is named. Release 1.1's
+database (the base and its timing ECO) came out of R18 byte for byte as in
+run R15, so its figures are R15's too. Where ECO 1's database differs, both
+are given. `runs/signoff.csv` holds the figures that R18's sign-off
+recorded for both configurations.
 
 | target | required | measured | from |
 |---|---|---|---|
-| `core_clk` setup at SS, 0.63 V, 100 C | 1.0 GHz, no negative slack | +2.1 ps (sign-off, worst of func and shift at all corners) | R15 |
-| `ctl_clk` setup | 400 MHz | +920.1 ps (flow, after the ECO) | R15 |
-| hold at SS, TT and FF | met | +3.2 ps (sign-off, a scan shift path at FF) | R15 |
-| shift mode | met | met (sign-off) | R15 |
-| placed timing before routing | within 5% of the period | +16.0 ps after placement, -8.6 ps after the tree, -16.9 ps at global route, -5.2 ps routed on two endpoints, closed by the ECO | R15 |
-| cells | about 50,000 | 75,005 at LANES 4 (87,752 at LANES 6), and 1,121 spare cells | R01, R04, R15 |
+| `core_clk` setup at SS, 0.63 V, 100 C | 1.0 GHz, no negative slack | +2.1 ps, ECO 1 +2.0 ps (sign-off, worst of func and shift at all corners) | R18 |
+| `ctl_clk` setup | 400 MHz | +920.1 ps (flow, after the timing ECO) | R18 |
+| hold at SS, TT and FF | met | +3.2 ps in both (sign-off, a scan shift path at FF) | R18 |
+| shift mode | met | met (sign-off) | R18 |
+| placed timing before routing | within 5% of the period | +16.0 ps after placement, -8.6 ps after the tree, -16.9 ps at global route, -5.2 ps routed on two endpoints, closed by the timing ECO | R18 |
+| cells | about 50,000 | 75,005 at LANES 4 (87,752 at LANES 6), and 1,121 spare cells, of which ECO 1 uses 6 | R01, R04, R18 |
 | correlator lanes | 4 to 8 | 4 | R01 |
-| SRAMs | 13 | 12 `fakeram_256x64`, 1 `fakeram_256x128` | R15 |
-| starting utilization | 53% | 53.1% (59.7% after the ECO) | R15 |
-| outline | 3:2 rectangle, die area at most 38,900.5 um2 | die 240.475 x 161.765 um (38,900.4 um2), core 236.142 x 157.41 um | R15 |
-| SLVT share | at most 35% of cells | 19.2% | R15 |
-| scan | at most 16 chains, lengths within 10% | 16 chains of 775 to 776 flops, shift check passes | R15 |
-| static IR drop | 3% per rail, fed at the bump sites | 14.5 mV on VSS: 2.07% of the 0.7 V supply that the check uses with TT power, 2.30% of 0.63 V; 13.8 mV (1.97%) on VDD | R15 |
-| port registers (DR-7) | within 30 ps of their mean arrival (plan); 50 ps in sign-off | sign-off 41.5 ps at SS (pass), worst a reset synchronizer; the AXI port registers alone were last measured in R13 (22.7 ps) | R15, R13 |
-| clock-pin slew | at most 60 ps at TT | 52.4 ps | R15 |
-| RC correlation | 90% of nets within 10%; global-route WNS within 20 ps | 38.7% of 6,202 nets (miss); 11.7 ps | R15 |
-| stage margins | each stage within its margin | met on both clocks: `core_clk` lost 37.7, 43.2, -10.3 and -11.7 ps, `ctl_clk` 58.9, 38.5, -1.1 and -3.1 ps, against 100, 70, 30 and 20 (R15's databases, the release commit's script) | R15 |
-| DRC, LVS | clean | 0 router markers, 0 DRC markers beyond stock, LVS passes | R15 |
-| power | (report) | 95.9 mW at TT (estimate, typical-only SRAM model) | R15 |
+| SRAMs | 13 | 12 `fakeram_256x64`, 1 `fakeram_256x128` | R18 |
+| starting utilization | 53% | 53.1% (59.7% after the timing ECO) | R18 |
+| outline | 3:2 rectangle, die area at most 38,900.5 um2 | die 240.475 x 161.765 um (38,900.4 um2), core 236.142 x 157.41 um | R18 |
+| SLVT share | at most 35% of cells | 19.2% | R18 |
+| scan | at most 16 chains, lengths within 10% | 16 chains of 775 to 776 flops, shift check passes on both databases; ECO 1's register is in no chain | R18 |
+| static IR drop | 3% per rail, fed at the bump sites | 14.5 mV on VSS: 2.07% of the 0.7 V supply that the check uses with TT power, 2.30% of 0.63 V; 13.8 mV (1.97%) on VDD; the same in both | R18 |
+| port registers (DR-7) | within 30 ps of their mean arrival (plan); 50 ps in sign-off | sign-off 41.5 ps at SS in both (pass), worst a reset synchronizer, over 649 port registers (650 with ECO 1's); the AXI port registers alone spread 40.4 ps around their mean at SS, over the plan's 30 ps (22.7 ps in R13), ECO 1's register at +25.2 ps | R18 |
+| clock-pin slew | at most 60 ps at TT | 52.4 ps in both; 13.5 ps at SS at ECO 1's register (flow) | R18 |
+| RC correlation | 90% of nets within 10%; global-route WNS within 20 ps | 38.7% of 6,202 nets (miss); 11.7 ps | R18 |
+| stage margins | each stage within its margin | met on both clocks: `core_clk` lost 37.7, 43.2, -10.3 and -11.7 ps, `ctl_clk` 58.9, 38.5, -1.1 and -3.1 ps, against 100, 70, 30 and 20 | R18 |
+| DRC, LVS | clean | 0 router markers, 0 DRC markers beyond stock, LVS passes, on both databases | R18 |
+| power | (report) | 95.9 mW at TT in both (estimate, typical-only SRAM model) | R18 |
 | correlator efficiency | at least 95% | 98.4% | bench `workload` |
 | harmonic efficiency | at least 95% | 97.2% | bench `workload` |
-| bench, coverage, mutants, equivalence, gate simulation | pass | pass (two mutant survivors explained in the review table) | R15 |
-| clean rebuild | a clean checkout gives the same block | R13 rebuilt R12 from an empty `build/` with the same databases | R13 |
+| bench, coverage, mutants, equivalence, gate simulation | pass | pass on both (two mutant survivors explained in the review table) | R18 |
+| ECO 1 metal only | no cell added, removed, moved or resized; base layers, ports, pins and clock tree kept | frozen table passes (the new register the one exception in the tree); goals open as faults of the figures, own stand-in check passes | R18 |
+| clean rebuild | a clean checkout gives the same block | R18 rebuilt R15's databases and R17's ECO 1 from an empty `build/`, byte for byte | R18 |
 
 ## Layout of the repository
 
@@ -193,6 +216,8 @@ release 1.1's database and then our own checks (`scripts/scan_shift_check`,
 `scripts/reset_xcheck`, `make metrics`), and then the command, the scan
 shift and reset checks and `flow/report_eco1.tcl` on ECO 1's database.
 `make signoff SIGNOFF_ARGS=--record` also writes both configurations' rows
-of `runs/signoff.csv`. `make views` writes the hand-off views of ECO 1
+of `runs/signoff.csv`. Each check leaves its result in `build/`, the
+command's as its verdict word (PASS, OPEN or FAIL), and `make signoff`
+fails unless every result is PASS. `make views` writes the hand-off views of ECO 1
 (`VIEW_VARIANT=eco` gives release 1.1's). `build/` holds every result and
 is never committed.
