@@ -14,8 +14,9 @@ OpenROAD-flow-scripts for 1.0 GHz at SS, 0.63 V and 100 C.
 ## Releases
 
 Release 1.2 is commit `7a208e1`. It is release 1.1's database with ECO 1,
-which changes the metal layers alone. Later commits change only documents
-and records, which no stage reads. Run R18
+which changes the metal layers alone. Later commits change only documents,
+records and how `make signoff` keeps the command's verdict, none of which a
+stage of the flow reads. Run R18
 ran `make signoff SIGNOFF_ARGS=--record` on a clean checkout of `7a208e1`
 with an empty `build/`, every stage on 7 threads. It rebuilt release 1.1's
 database and its timing ECO, made ECO 1 on it, and ran the sign-off command
