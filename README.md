@@ -201,7 +201,9 @@ This is what `.ci/run` calls. It runs the model tests,
 the same for ECO 1 with `--only lock,design,bench` on the patched copy
 (`make eco1-sources`), the flow through global placement (with the platform
 compared against the kit), `signoff run --early` on the placed database and
-`scripts/check_floorplan.tcl` on it. CI_TIME
+`scripts/check_floorplan.tcl` on it. On a clean checkout of `db15569`,
+with an empty `HOME`, `.ci/run` took 14 minutes 33 seconds on this machine
+(7 threads), with run R18 beside it.
 
 Every stage and check runs on `NUM_CORES` threads, 7 by default, which is
 the count of every run recorded since R11. Runs with the same inputs and
