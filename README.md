@@ -16,21 +16,22 @@ OpenROAD-flow-scripts for 1.0 GHz at SS, 0.63 V and 100 C.
 Release 1.2 is commit `7a208e1`. It is release 1.1's database with ECO 1,
 which changes the metal layers alone. Later commits change only documents,
 records and how `make signoff` keeps the command's verdict, none of which a
-stage of the flow reads. Run R18
-ran `make signoff SIGNOFF_ARGS=--record` on a clean checkout of `7a208e1`
-with an empty `build/`, every stage on 7 threads. It rebuilt release 1.1's
+stage of the flow reads. Run R18 ran `make signoff SIGNOFF_ARGS=--record`
+on a clean checkout of `7a208e1` beside the locked files, with an empty
+`build/`, every stage on 7 threads. It rebuilt release 1.1's
 database and its timing ECO, made ECO 1 on it, and ran the sign-off command
 and our own checks on both, in 2 hours 53 minutes. Release 1.1's database
 came out byte for byte as in run R15, and gave SIGNOFF PASS in the run (28
 checks) and with `--release` (29, the lock and the record included). ECO
 1's database gave SIGNOFF OPEN (29 checks passed, two goals open, see
-below), and with `--release`, which allows nothing open, SIGNOFF FAIL on those two goals alone (30 checks passed, the record included).
+below), and with `--release`, which allows nothing open, SIGNOFF FAIL on
+those two goals alone (30 checks passed, the record included).
 Scan shift and the four-state reset simulation pass on both databases. Of
 our own metrics only RC correlation misses, as before.
 
 ECO 1 (see Celery-HSUM block specification, section ECO 1: read QoS) makes
-`m_axi_arqos` 8 on every
-AR of a harmonic job and 0 on every AR of a correlation job, so that the
+`m_axi_arqos` 8 on every AR of a harmonic job and 0 on every AR of a
+correlation job, so that the
 memory NoC can serve the strip reads of the harmonic summer ahead of bulk
 traffic. Release 1.1 sends 0 on every AR. `rtl/` and `tb/` stay release
 1.1's, and the change to them is a patch in `eco/eco1/` that `make` applies
@@ -95,20 +96,20 @@ project's own checks misses, which the command does not judge. It stands
 in `signoff/pending` with its best figure and cause:
 
 * RC correlation, after three attempts: 38.7% of nets over 20 um have an
-  estimated wire delay within 10% of extracted, against 90% (R15; 38.4% to
-  38.9% in runs R06 to R15). Guide length and layer mix match the routing to within 1 to
-  5%. The miss is coupling, about half of each net's capacitance, which
+  estimated wire delay within 10% of extracted, against 90% (R18, as in
+  R15; 38.4% to 38.9% in runs R06 to R15). Guide length and layer mix match
+  the routing to within 1 to 5%. The miss is coupling, about half of each net's capacitance, which
   follows its neighbours and which one value per layer cannot carry. The
   global-route WNS part passes (11.7 ps).
 
-Other weaknesses that stay open, all in release 1.1's base, which this
-release leaves frozen:
+Other weaknesses stay open. The first two lie in release 1.1's base, which
+this release leaves frozen:
 
 * The AXI port registers spread 40.4 ps around their mean at SS, over the
   plan's 30 ps (22.7 ps in R13). The latest, `m_axi_wvalid`, `m_axi_wlast`
   and `aw_loaded_q`, share one late leaf of the tree, and the cause has
-  not been found. Sign-off's port skew passes at 50 ps. ECO 1's register is 25.2 ps
-  after the mean.
+  not been found. Sign-off's port skew passes at 50 ps. ECO 1's register
+  is 25.2 ps after the mean.
 * Hold at sign-off is +3.2 ps, on a scan shift path whose capture clock the
   timing ECO's second round moved with a trim buffer that its hold repair
   saw without parasitics (traced in run R17). Setup is +2.1 ps on the
