@@ -31,7 +31,7 @@ VIEWS := $(CURDIR)/build/views
 ECO1_RESULTS := $(FLOW_DIR)/results/asap7/celery_hsum/eco1
 ECO1 = $(ORFS) FLOW_VARIANT=eco1
 
-.PHONY: platform synth floorplan place cts grt route final eco eco1 signoff views ci-flow check-floorplan ci FORCE
+.PHONY: platform synth floorplan place cts grt route final eco eco1 signoff views ci-flow check-floorplan port-arrivals ci FORCE
 FORCE:
 
 # ECO 1 patches a copy of the RTL and bench under build/eco1
@@ -292,6 +292,15 @@ CHECK_STAGE ?= 3_place
 export CHECK_STAGE
 check-floorplan: $(RESULTS)/$(CHECK_STAGE).odb
 	$(call RUN,scripts/check_floorplan.tcl,check_floorplan)
+
+# AXI port-register arrivals by leaf and the clock path of the latest (a report, not a check).
+# PORT_TRIAL=N adds a trial in memory that puts the late ungated ones on buffers of their own,
+# driven from N levels above their leaf.
+PORT_STAGE ?= 4_cts
+PORT_TRIAL ?= 0
+export PORT_STAGE PORT_TRIAL
+port-arrivals: $(RESULTS)/$(PORT_STAGE).odb
+	$(call RUN,scripts/port_arrivals.tcl,port_arrivals_$(PORT_STAGE))
 
 # Continuous integration: through global placement
 ci-flow: $(RESULTS)/3_3_place_gp.odb

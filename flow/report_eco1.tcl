@@ -28,7 +28,7 @@ report_checks -path_delay min -corner fast -from $register -format full_clock_ex
 
 # The capture clock paths above show the slew at the clock pin
 # Each input net of the new logic: setup slack of the worst path through it
-foreach pin [get_pins -of_objects [get_cells {spare_*_inv_* spare_*_oai22_* spare_*_and_*}] -filter "direction == input"] {
+foreach pin [get_pins -of_objects [get_cells {spare_*_inv_* spare_*_oai22_* spare_*_and_* spare_*_buf_*}] -filter "direction == input"] {
     set net [get_nets -of_objects $pin]
     if {![string match spare_*_low_* [get_full_name $net]]} {
         set slack [get_property [find_timing_paths -path_delay max -corner slow -through $pin] slack]
