@@ -102,7 +102,12 @@ by the plusarg that selects them.
        met it again: the AXI port registers lie within 22.7 ps of their
        own mean at SS on the ECO database (from -9.4 to 22.3 ps about the
        mean of all registers), and sign-off's port skew is 36.9 ps. No
-       change aimed at it; it varies from run to run with the tree
+       change aimed at it; it varies from run to run with the tree.
+       Release 1.1 misses it again (40.4 ps in run R18, port skew 41.5 ps
+       passes). Run R19 traced that to one more delay buffer that the tree
+       builder put ahead of the ungated register tree from R14 on, which
+       makes the 17 port registers on ungated leaves about 25 ps later
+       than the gated AXI banks. The fix waits for the next base
    * - DR-8
      - With 96 reads outstanding and 170 cycles of latency, plus three or
        four cycles of our own registers, the refill reaches 96/174 = 0.55

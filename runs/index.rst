@@ -179,3 +179,12 @@ record of each run that decided something is beside this table.
      - 0 (global route)
      - 0 router markers, 0 DRC markers beyond stock, in both
      - 12,182.6 (59.7% utilization) in both
+   * - `R19 <r19-port-arrivals.rst>`__
+     - ``30695bc`` on the databases of R13 and R18
+     - no stage run: AXI port-register arrivals by leaf after the tree and at the end, an in-memory trial, ECO 1's frozen and goals checks again (same figures)
+     - as R18
+     - as R18
+     - as R18
+     - as R18
+     - as R18
+     - as R18

@@ -211,7 +211,7 @@ are ``axi/m_axi_wvalid``, ``axi/m_axi_wlast`` and ``axi/aw_loaded_q`` on
 (22.7 ps in R13). Sign-off's port skew, at 50 ps, passes. The useful-skew
 step did not move these registers, and we have not read why their leaf is
 late in release 1.1's tree, so the cause has not been found. The base is
-frozen, so it stays as a listed weakness.
+frozen, so it stays as a listed weakness. (Run R19 later traced the cause.)
 
 Checks
 ------

@@ -136,7 +136,7 @@ ECO 1's cost
 
 The worst setup path of ECO 1's database is release 1.1's, ``m_axi_awready``
 to ``axi/m_axi_awlen[6]``, 0.12 ps slower (+1.978 ps against +2.097 ps). We
-have not traced the 0.12 ps. Sign-off's port skew is 41.5 ps at SS on both
+have not traced the 0.12 ps (run R19 did later). Sign-off's port skew is 41.5 ps at SS on both
 databases, over 649 port registers for release 1.1 and 650 for ECO 1, and
 the clock-pin slew 52.4 ps at TT on both.
 

@@ -15,8 +15,9 @@ OpenROAD-flow-scripts for 1.0 GHz at SS, 0.63 V and 100 C.
 
 Release 1.2 is commit `7a208e1`. It is release 1.1's database with ECO 1,
 which changes the metal layers alone. Later commits change only documents,
-records and how `make signoff` keeps the command's verdict, none of which a
-stage of the flow reads. Run R18 ran `make signoff SIGNOFF_ARGS=--record`
+records, how `make signoff` keeps the command's verdict, the per-input
+listing of `flow/report_eco1.tcl` (now with the spare `BUFx4`) and a new
+report, `make port-arrivals`. No stage of the flow reads any of them. Run R18 ran `make signoff SIGNOFF_ARGS=--record`
 on a clean checkout of `7a208e1` beside the locked files, with an empty
 `build/`, every stage on 7 threads. It rebuilt release 1.1's
 database and its timing ECO, made ECO 1 on it, and ran the sign-off command
@@ -106,10 +107,15 @@ Other weaknesses stay open. The first two lie in release 1.1's base, which
 this release leaves frozen:
 
 * The AXI port registers spread 40.4 ps around their mean at SS, over the
-  plan's 30 ps (22.7 ps in R13). The latest, `m_axi_wvalid`, `m_axi_wlast`
-  and `aw_loaded_q`, share one late leaf of the tree, and the cause has
-  not been found. Sign-off's port skew passes at 50 ps. ECO 1's register
-  is 25.2 ps after the mean.
+  plan's 30 ps (22.7 ps in R13). Run R19 traced it. The 601 port registers
+  behind the AXI clock gates set the mean, and the 17 on ungated leaves
+  (`m_axi_wvalid`, `m_axi_wlast`, `aw_loaded_q` latest) came out about
+  25 ps later than in R13, because the tree builder's latency balancing put
+  a fourth `BUFx16f` ahead of the ungated register tree. No ungated leaf
+  near them was on time, so the tree repair moved none. The fix, a buffer
+  of their own from higher in the tree with a trim, waits for the next
+  base. Sign-off's port skew passes at 50 ps. ECO 1's register is 25.2 ps
+  after the mean.
 * Hold at sign-off is +3.2 ps, on a scan shift path whose capture clock the
   timing ECO's second round moved with a trim buffer that its hold repair
   saw without parasitics (traced in run R17). Setup is +2.1 ps on the
@@ -154,7 +160,7 @@ recorded for both configurations.
 | SLVT share | at most 35% of cells | 19.2% | R18 |
 | scan | at most 16 chains, lengths within 10% | 16 chains of 775 to 776 flops, shift check passes on both databases; ECO 1's register is in no chain | R18 |
 | static IR drop | 3% per rail, fed at the bump sites | 14.5 mV on VSS: 2.07% of the 0.7 V supply that the check uses with TT power, 2.30% of 0.63 V; 13.8 mV (1.97%) on VDD; the same in both | R18 |
-| port registers (DR-7) | within 30 ps of their mean arrival (plan); 50 ps in sign-off | sign-off 41.5 ps at SS in both (pass), worst a reset synchronizer, over 649 port registers (650 with ECO 1's); the AXI port registers alone spread 40.4 ps around their mean at SS, over the plan's 30 ps (22.7 ps in R13), ECO 1's register at +25.2 ps | R18 |
+| port registers (DR-7) | within 30 ps of their mean arrival (plan); 50 ps in sign-off | sign-off 41.5 ps at SS in both (pass), worst a reset synchronizer, over 649 port registers (650 with ECO 1's); the AXI port registers alone spread 40.4 ps around their mean at SS, over the plan's 30 ps (22.7 ps in R13; cause in R19), ECO 1's register at +25.2 ps | R18, R19 |
 | clock-pin slew | at most 60 ps at TT | 52.4 ps in both; 13.5 ps at SS at ECO 1's register (flow) | R18 |
 | RC correlation | 90% of nets within 10%; global-route WNS within 20 ps | 38.7% of 6,202 nets (miss); 11.7 ps | R18 |
 | stage margins | each stage within its margin | met on both clocks: `core_clk` lost 37.7, 43.2, -10.3 and -11.7 ps, `ctl_clk` 58.9, 38.5, -1.1 and -3.1 ps, against 100, 70, 30 and 20 | R18 |
@@ -178,7 +184,7 @@ recorded for both configurations.
 | `eco/` | ECO 1's patches to the RTL and testbench, its design file and the make fragment that applies them |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | OpenROAD-flow-scripts settings, the platform set-up and the hook scripts |
-| `scripts/` | our own checks: floorplan targets, scan shift, four-state reset, SLVT share, stage margins, RC correlation and its breakdown, the platform against the kit, the hand-off views, and the comparison and picture of an ECO |
+| `scripts/` | our own checks: floorplan targets, scan shift, four-state reset, SLVT share, stage margins, RC correlation and its breakdown, the platform against the kit, the hand-off views, and the comparison and picture of an ECO; the AXI port-register arrival report |
 | `signoff/` | the sign-off configurations of release 1.1's database and of ECO 1, the locked limits and the pending list |
 | `doc/` | specification, interface, review table, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
