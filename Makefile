@@ -28,14 +28,9 @@ FINAL_HOOKS := flow/final_rc.tcl signoff/celery_hsum.toml signoff/celery_hsum.li
 ECO_RESULTS := $(FLOW_DIR)/results/asap7/celery_hsum/eco
 ECO = $(ORFS) FLOW_VARIANT=eco
 VIEWS := $(CURDIR)/build/views
-ECO1_RESULTS := $(FLOW_DIR)/results/asap7/celery_hsum/eco1
-ECO1 = $(ORFS) FLOW_VARIANT=eco1
 
-.PHONY: platform synth floorplan place cts grt route final eco eco1 signoff views ci-flow check-floorplan port-arrivals ci FORCE
+.PHONY: platform synth floorplan place cts grt route final eco signoff views ci-flow check-floorplan port-arrivals ci FORCE
 FORCE:
-
-# ECO 1 patches a copy of the RTL and bench under build/eco1
-include eco/eco1/rtl.mk
 
 # Stamps hold a hash of each stage's inputs and change only when the content does
 $(STAMPS)/platform.hash: FORCE
@@ -67,12 +62,6 @@ $(STAMPS)/final.hash: $(RESULTS)/5_route.odb FORCE
 
 $(STAMPS)/eco.hash: $(RESULTS)/6_final.gds FORCE
 	@scripts/stamp.sh $@ $(STAMPS)/final.hash flow/eco.tcl flow/port_buffers.tcl flow/useful_skew.tcl
-
-$(STAMPS)/eco1_synth.hash: $(STAMPS)/platform.hash FORCE
-	@scripts/stamp.sh $@ $(RTL) eco/eco1/rtl.patch flow/config.mk $(STAMPS)/platform.hash
-
-$(STAMPS)/eco1.hash: $(ECO_RESULTS)/6_final.gds $(ECO1_RESULTS)/1_2_yosys.v FORCE
-	@scripts/stamp.sh $@ $(STAMPS)/eco.hash $(ECO1_RESULTS)/1_2_yosys.v flow/eco1.tcl
 
 # Technology set-up
 platform: $(PLATFORM_DIR)/GENERATED
@@ -160,44 +149,9 @@ $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.hash
 	$(ECO) do-6_report do-gds
 	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/report_clock.tcl RUN_LOG_NAME_STEM=6_3_report_final REPORT_STAGE=6_final
 
-# ECO 1: the patched RTL synthesized for equivalence, and the metal-only change on the timing
-# ECO's final database, streamed as its own flow variant
-$(ECO1_RESULTS)/1_2_yosys.v: $(STAMPS)/eco1_synth.hash $(PLATFORM_DIR)/GENERATED
-	$(MAKE) eco1-sources
-	mkdir -p $(ECO1_RESULTS)
-	rm -f $(ECO1_RESULTS)/clock_period.txt
-	$(ECO1) VERILOG_FILES="$(ECO1_RTL)" $(ECO1_RESULTS)/clock_period.txt do-yosys-canonicalize do-yosys
-
-eco1: $(ECO1_RESULTS)/6_final.gds
-
-$(ECO1_RESULTS)/6_final.gds: $(STAMPS)/eco1.hash
-	cp $(ECO_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_eco1_input.odb
-	cp $(ECO_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_eco1_input.sdc
-	$(ECO1) run RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=6_eco1
-	cp $(ECO1_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_final.sdc
-	$(ECO1) do-6_report do-gds
-	$(ECO1) run RUN_SCRIPT=$(CURDIR)/flow/report_clock.tcl RUN_LOG_NAME_STEM=6_3_report_final REPORT_STAGE=6_final
-	$(MAKE) eco1-report
-
-# What ECO 1 rewired and rerouted, and a picture of its region
-ECO1_REPORTS := $(FLOW_DIR)/reports/asap7/celery_hsum/eco1
-ECO1_LEFS := $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a \
-  asap7sc7p5t_28_SL_1x_220121a fakeram_256x64 fakeram_256x128,--lef $(PLATFORM_DIR)/lef/$(lef).lef)
-
-.PHONY: eco1-report
-eco1-report:
-	mkdir -p $(ECO1_REPORTS)
-	python3 scripts/eco_routes.py $(ECO_RESULTS)/6_final.def $(ECO1_RESULTS)/6_final.def $(ECO1_LEFS) \
-	  --cells-unchanged > $(ECO1_REPORTS)/eco1_routes.txt
-	cells=$$(awk '/^connections changed/ {listed = 1; next} listed && NF == 0 {listed = 0} listed {print "--cell", $$1}' \
-	  $(ECO1_REPORTS)/eco1_routes.txt | sort -u); \
-	nets=$$(awk 'NF == 0 {exit} $$2 == "rerouted" || $$2 == "new" {print "--net", $$1}' $(ECO1_REPORTS)/eco1_routes.txt); \
-	python3 scripts/eco_picture.py $(ECO1_RESULTS)/6_final.def $(ECO1_REPORTS)/eco1_region.png $(ECO1_LEFS) \
-	  --margin 3 $$cells $$nets --net-labels
-
-# Whole sign-off of release 1.1's database and of ECO 1, each followed by the project's own scan
-# and reset checks (SIGNOFF_ARGS=--record writes both configurations' rows of runs/signoff.csv)
-CHECKS := signoff scan_shift_check reset_xcheck metrics signoff_eco1 scan_shift_check_eco1 reset_xcheck_eco1 report_eco1
+# Whole sign-off of the timing ECO's final database, followed by the project's own scan and reset
+# checks (SIGNOFF_ARGS=--record writes the configuration's rows of runs/signoff.csv)
+CHECKS := signoff scan_shift_check reset_xcheck metrics
 CHAINS := $(FLOW_DIR)/reports/asap7/celery_hsum/base/3_scan_chains.rpt
 RECORD = 2>&1 | tee build/$(1).log; test $${PIPESTATUS[0]} -eq 0 && echo PASS > build/$(1).result || echo FAIL > build/$(1).result
 
@@ -205,17 +159,11 @@ RECORD = 2>&1 | tee build/$(1).log; test $${PIPESTATUS[0]} -eq 0 && echo PASS > 
 VERDICT = 2>&1 | tee build/$(1).log; verdict=$$(tail -n 1 build/$(1).log | awk '$$1 == "SIGNOFF" {print $$2}'); \
   echo $${verdict:-FAIL} > build/$(1).result
 
-signoff: $(ECO_RESULTS)/6_final.gds $(ECO1_RESULTS)/6_final.gds
+signoff: $(ECO_RESULTS)/6_final.gds
 	signoff run signoff/celery_hsum.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) $(call VERDICT,signoff)
 	scripts/scan_shift_check $(ECO_RESULTS)/6_final.odb $(CHAINS) $(call RECORD,scan_shift_check)
 	scripts/reset_xcheck $(RESULTS)/1_2_yosys.v $(call RECORD,reset_xcheck)
 	$(MAKE) -k metrics $(call RECORD,metrics)
-	signoff run signoff/celery_hsum_eco1.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) $(call VERDICT,signoff_eco1)
-	scripts/scan_shift_check $(ECO1_RESULTS)/6_final.odb $(CHAINS) --work build/dft/scan_shift_eco1 \
-	  $(call RECORD,scan_shift_check_eco1)
-	scripts/reset_xcheck $(ECO1_RESULTS)/6_final.v --chain-output scan_out --work build/dft/reset_xcheck_eco1 \
-	  $(call RECORD,reset_xcheck_eco1)
-	$(ECO1) run RUN_SCRIPT=$(CURDIR)/flow/report_eco1.tcl RUN_LOG_NAME_STEM=6_4_report_eco1 $(call RECORD,report_eco1)
 	@grep -H . $(CHECKS:%=build/%.result)
 	@! grep -qvx PASS $(CHECKS:%=build/%.result)
 
@@ -245,10 +193,10 @@ rc-decompose: $(RESULTS)/6_final.odb flow/platform/rc_table.tcl
 metrics: slvt-share stage-margins rc-correlation check-floorplan
 
 # Hand-off views: GDS, LEF, netlist, SPEF, Liberty and a stand-alone SDC of each mode written
-# one corner a session, then read back against the final database (ECO 1's, unless VIEW_VARIANT
-# names another flow variant). The last check runs on a copy
+# one corner a session, then read back against the final database (the timing ECO's, unless
+# VIEW_VARIANT names another flow variant). The last check runs on a copy
 # with one port delay changed and passes only if the port comparison fails there.
-VIEW_VARIANT ?= eco1
+VIEW_VARIANT ?= eco
 VIEW_RESULTS := $(FLOW_DIR)/results/asap7/celery_hsum/$(VIEW_VARIANT)
 VIEW_FLOW = $(ORFS) FLOW_VARIANT=$(VIEW_VARIANT)
 
@@ -308,13 +256,11 @@ ci-flow: $(RESULTS)/3_3_place_gp.odb
 	$(call RUN,flow/ci_checks.tcl,ci_checks_func) CHECK_MODE=func
 	$(call RUN,flow/ci_checks.tcl,ci_checks_shift) CHECK_MODE=shift
 
-# The README's test command: model tests, bench and mutants, ECO 1's bench, the flow through
+# The README's test command: model tests, bench and mutants, the flow through
 # global placement with its checks, the early sign-off run and the floorplan and scan targets
 ci:
 	python3 -m pytest -q tests
 	signoff run signoff/celery_hsum.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES)
-	$(MAKE) eco1-sources
-	signoff run signoff/celery_hsum_eco1.toml --only lock,design,bench -j $(NUM_CORES)
 	$(MAKE) ci-flow
 	signoff run signoff/celery_hsum.toml --early $(RESULTS)/3_3_place_gp.odb -j $(NUM_CORES)
 	$(MAKE) check-floorplan CHECK_STAGE=3_3_place_gp

@@ -41,7 +41,7 @@ FUNDAMENTAL_LIMIT = 1 << 20
 THRESHOLD_RESET = 0xFFFFF
 POINT_MAX = 0xFFFF
 
-# ARQOS of every AR by job kind in ECO 1. Release 1.1 sends 0 on every AR.
+# ARQOS of every AR by job kind
 ARQOS = {"corr": 0, "harm": 8}
 
 

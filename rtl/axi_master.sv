@@ -11,6 +11,7 @@ module axi_master (
   // read address pins
   output logic [39:0]  m_axi_araddr,
   output logic [7:0]   m_axi_arlen,
+  output logic [3:0]   m_axi_arqos,
   output logic         m_axi_arvalid,
   input  logic         m_axi_arready,
 
@@ -44,6 +45,7 @@ module axi_master (
   input  logic [3:0]   read_len,
   input  logic         read_tile,
   input  logic [2:0]   read_bank,
+  input  logic         job_harm,
 
   // job control
   input  logic         job_clear,
@@ -155,9 +157,11 @@ module axi_master (
     if (rst) begin
       m_axi_araddr <= 40'd0;
       m_axi_arlen <= 8'd0;
+      m_axi_arqos <= 4'd0;
     end else if (ar_load) begin
       m_axi_araddr <= {request_addr_q[request_read_q], 5'd0};
       m_axi_arlen <= {4'd0, request_len_q[request_read_q]};
+      m_axi_arqos <= {job_harm, 3'b000};
     end
   end
 

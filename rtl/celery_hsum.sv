@@ -83,7 +83,6 @@ module celery_hsum
   assign m_axi_arlock = 1'b0;
   assign m_axi_arcache = 4'b0011;
   assign m_axi_arprot = 3'b000;
-  assign m_axi_arqos = 4'b0000;
   assign m_axi_awid = 4'd0;
   assign m_axi_awsize = 3'd5;
   assign m_axi_awburst = 2'b01;
@@ -179,6 +178,7 @@ module celery_hsum
   logic [3:0]   read_len;
   logic         read_tile;
   logic [2:0]   read_bank;
+  logic         job_harm;
   logic         job_clear;
   logic         drain;
   logic [7:0]   tile_beats;
@@ -229,6 +229,7 @@ module celery_hsum
     .read_len           (read_len),
     .read_tile          (read_tile),
     .read_bank          (read_bank),
+    .job_harm           (job_harm),
     .job_clear          (job_clear),
     .drain              (drain),
     .tile_beats         (tile_beats),
@@ -290,6 +291,7 @@ module celery_hsum
     .scan_en          (scan_en),
     .m_axi_araddr     (m_axi_araddr),
     .m_axi_arlen      (m_axi_arlen),
+    .m_axi_arqos      (m_axi_arqos),
     .m_axi_arvalid    (m_axi_arvalid),
     .m_axi_arready    (m_axi_arready),
     .m_axi_awaddr     (m_axi_awaddr),
@@ -313,6 +315,7 @@ module celery_hsum
     .read_len         (read_len),
     .read_tile        (read_tile),
     .read_bank        (read_bank),
+    .job_harm         (job_harm),
     .job_clear        (job_clear),
     .drain            (drain),
     .tile_beats       (tile_beats),

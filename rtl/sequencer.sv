@@ -26,6 +26,7 @@ module sequencer
   output logic [3:0]   read_len,
   output logic         read_tile,
   output logic [2:0]   read_bank,
+  output logic         job_harm,
   output logic         job_clear,
   output logic         drain,
   output logic [7:0]   tile_beats,
@@ -109,6 +110,7 @@ module sequencer
   assign corr_abort = abort_q && !harm_q;
   assign sum_suppress = abort_q;
   assign seq_idle = (state_q == STATE_IDLE) && writes_idle;
+  assign job_harm = harm_q;
 
   // job fields
   logic [7:0]  tag_q;

@@ -17,7 +17,7 @@ if [ "$missing" -ne 0 ]; then
     exit 1
 fi
 
-# patch applies ECO 1 to a copy of the RTL and testbench
+# patch plants the sign-off configuration's faults in a copy of the project
 if ! command -v patch >/dev/null 2>&1; then
     apt-get update -qq
     apt-get install -y -qq patch

@@ -90,11 +90,11 @@ reason = "lockup latch where a scan chain passes from the ctl_clk flops to core_
 
 [[allow]]
 what = "constant_output"
-names = ["m_axi_arid", "m_axi_arsize", "m_axi_arburst", "m_axi_arlock", "m_axi_arcache", "m_axi_arprot", "m_axi_arqos",
+names = ["m_axi_arid", "m_axi_arsize", "m_axi_arburst", "m_axi_arlock", "m_axi_arcache", "m_axi_arprot", "m_axi_arqos[0]", "m_axi_arqos[1]", "m_axi_arqos[2]",
   "m_axi_awid", "m_axi_awsize", "m_axi_awburst", "m_axi_awlock", "m_axi_awcache", "m_axi_awprot", "m_axi_awqos",
   "m_axi_wstrb", "m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]",
   "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]"]
-reason = "fixed AXI attributes: one ID, 32-byte INCR beats with every strobe set, normal non-secure access; reads start on a beat and are at most 16 beats long"
+reason = "fixed AXI attributes: one ID, 32-byte INCR beats with every strobe set, normal non-secure access; reads start on a beat and are at most 16 beats long; ARQOS bits 2 to 0 stay 0 and bit 3 carries the job kind"
 
 [[allow]]
 what = "unread_input"
@@ -143,3 +143,8 @@ scheme = "other"
 modes = ["shift"]
 from = ["scan_lockup_*"]
 reason = "lockup latch where a chain passes from ctl_clk flops to core_clk flops; in shift both clocks come from one tester clock in phase, and the latch holds the last ctl_clk bit for half a cycle"
+
+# Faults
+[[fault]]
+patch = "tests/cases/faults/arqos_zero.patch"
+fails = "bench"

@@ -297,6 +297,8 @@ module celery_hsum_tb;
     last_ctl_edge = $realtime;
 
     if (cmd_valid && cmd_ready) begin
+      if (words_accepted == 0)
+        memory.restart_reads();
       if (clear_counters_on_accept) begin
         if (!memory.idle() || memory.outstanding != 0)
           fail("drain before reopening", $sformatf("first command word after a reset accepted with %0d reads outstanding or writes pending",
@@ -480,6 +482,7 @@ module celery_hsum_tb;
       fail("case LANES", $sformatf("%s was generated for LANES %0d, the design has %0d", folder, meta[9], LANES));
 
     memory.load(folder);
+    memory.load_reads({case_root, "/eco1/", name, "/reads.hex"});
     memory.read_latency = int'(meta[8]);
     memory.window_base = meta[13][39:0];
     memory.r_error_first = meta[2][39:0];
@@ -952,6 +955,9 @@ module celery_hsum_tb;
                memory.max_ars_after_error);
     end
 
+    $display("ARQOS checked on %0d AR handshakes: %0d of harmonic jobs, %0d first of a job after the other kind, %0d after an error, %0d first after a core reset; %0d core resets taken at ARQOS 8",
+             memory.qos_checked, memory.qos_harmonic, memory.qos_kind_changes, memory.qos_after_error,
+             memory.qos_after_reset, memory.qos_reset_from_harmonic);
     if (total_failures() == 0) begin
       $display("BENCH PASS");
     end else begin
