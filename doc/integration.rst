@@ -157,9 +157,12 @@ Hand-off views
 ==============
 
 ``make views`` writes the views into ``build/views``. They all come from one
-database, ECO 1's result ``6_final.odb`` (flow variant ``eco1``) of run R18,
-built from release 1.2, so the layout, the netlist, the parasitics and the timing
-models describe the same block.
+database, the timing ECO's result ``6_final.odb`` (flow variant ``eco``, the
+default of ``make views``), so the layout, the netlist, the parasitics and
+the timing models describe the same block. The figures quoted below from
+run R18 are those of release 1.2's views, written from ECO 1's database
+(flow variant ``eco1``, since retired). No recorded run has written the
+views of release 2.0 yet.
 
 .. list-table::
    :header-rows: 1
@@ -231,10 +234,11 @@ The Liberty views leave out more:
   those two inputs have no arcs. The ``shift`` mode is timed on the netlist
   and the SPEF with the ``shift`` SDC of the corner.
 * The inputs that the block does not use (``m_axi_rid``, ``m_axi_bid`` and
-  ``m_axi_rlast``) have no arcs, and neither have the 83 AXI outputs that
-  it ties to constants: the ID, cache, QoS, protection, size, burst and lock
-  fields, the write strobes, the upper four bits of the read length and the
-  five low bits of the read address.
+  ``m_axi_rlast``) have no arcs, and neither have the 82 AXI outputs that
+  it ties to constants: the ID, cache, protection, size, burst and lock
+  fields, the write QoS, the three low bits of the read QoS, the write
+  strobes, the upper four bits of the read length and the five low bits of
+  the read address.
 * ``VDD`` and ``VSS`` appear as plain input pins without arcs.
 * The ``area`` attribute ends without a semicolon. OpenSTA reads it, but a
   stricter reader may warn.
@@ -482,10 +486,6 @@ copy the largest difference was 0.002 ps (setup slack of ``m_axi_rready``,
 ``shift`` at TT), and the altered copy failed on the four values of
 ``m_axi_rdata[0]`` that its ``-max`` delay moves, by 0.5 ps each. The whole
 of ``make views`` took 26 minutes on 7 threads, beside a sign-off run.
-Release 1.1's views, from the timing ECO's database, are written by ``make
-views VIEW_VARIANT=eco``. They differ from ECO 1's in ``m_axi_arqos[3]``,
-which release 1.1 ties low, and in the reference registers, since the new
-register moves the mean arrival.
 
 Not checked
 ===========

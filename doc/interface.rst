@@ -306,13 +306,12 @@ boundary.
        aborts
      - Single beats. The order is free
 
-In ECO 1 every AR of a harmonic job carries ``m_axi_arqos`` 8 and every AR
-of a correlation job carries 0. This holds for the reads that still go out
-after an error or a ``ctl_rst_n`` has aborted the job, because a job's first
-AR is issued only once every read of the job before it has returned.
+Every AR of a harmonic job carries ``m_axi_arqos`` 8 and every AR of a
+correlation job carries 0. This holds for the reads that still go out after
+an error or a ``ctl_rst_n`` has aborted the job, because a job's first AR is
+issued only once every read of the job before it has returned.
 ``m_axi_arqos`` is 0 from the first ``core_clk`` edge after ``core_rst_n``
-falls until the next AR. Release 1.1 sends 0 on every AR. ``m_axi_awqos`` is
-0 in both.
+falls until the next AR.
 
 Address arithmetic wraps at 2^40. The spectrum must hold T*N + K - 1 bins,
 rounded up to whole beats, because the last tile reads K - 1 bins past its
