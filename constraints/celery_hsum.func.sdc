@@ -119,4 +119,10 @@ if {[info exists ::env(CELERY_FLOW_SDC)] && !([info exists ::clock_tree_built] &
     set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
     set_clock_latency -140 [get_pins -of_objects $clock_gates -filter "name == CLK"]
     set_clock_latency 0 [get_pins -of_objects $clock_gates -filter "name == GCLK"]
+
+    # An SRAM's access gate hangs from the register tree beside its SRAM, not at the head of a
+    # gated branch. After the tree, a spectrum SRAM's gate sat 98 ps ahead of the gated
+    # registers that drive its enable (run R20).
+    set access_gates [get_cells -hierarchical *access_gate*]
+    set_clock_latency -100 [get_pins -of_objects $access_gates -filter "name == CLK"]
 }

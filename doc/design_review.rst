@@ -4,7 +4,11 @@ Design review
 
 The plan was reviewed before design work, by working concrete cases through
 it and recomputing its budgets. A second review followed the changes that
-the first one caused. Every finding below was shown with a failing case, and
+the first one caused. The SRAM access gates of release 2.0, an RTL change
+for power, had a review of their own (rows R3). That review also simulated
+the gated wrapper against the ungated one with random accesses, traced every
+``ce`` to ``core_clk`` flops, and went through shift, resets and crossings,
+without a fault. Every finding below was shown with a failing case, and
 the plan was fixed. The bench runs are the runs of ``celery_hsum_tb``, named
 by the plusarg that selects them.
 
@@ -175,6 +179,47 @@ by the plusarg that selects them.
        their SRAM writes (5.3 cycles a beat) set their rate
      - Bench run ``workload`` (harmonic efficiency 97.2% with two staging
        registers on banks 7 and 8), and runs ``harm`` and ``rfull``
+   * - R3-1
+     - The SRAM access gates (a ``clock_gate`` in each SRAM wrapper, with
+       ``ce`` as the enable) were reviewed by someone with no part in them.
+       Hung where the clock buffers of the SRAMs had been, the wrapper's
+       ICGx1 drives the 25 fF macro clock pin alone: 356.7 ps of slew at SS
+       against the Liberty limit of 320 ps, and the SRAM clock 145 ps later
+       at SS (52 ps at FF), which takes the SRAM input hold at FF from
+       +10.3 ps to about -56 ps on all 13 SRAMs
+     - serious
+     - The tree stage makes each gate an ICGx4 beside its SRAM and feeds it
+       from two levels above the nearest ungated leaf
+     - Run R20: the SRAM clock pins after the tree and at the final
+       database, and hold at the SRAM inputs
+   * - R3-2
+     - The RTL change alone stops the flow at the tree stage, because the
+       SRAM clock pins are no longer on ``core_clk``. CI runs the flow only
+       through global placement and would not see it
+     - serious
+     - The tree stage takes the access gates off ``core_clk`` instead of the
+       SRAM pins, and stops when an SRAM's clock does not come from a gate
+     - Run R20 through the tree stage and on to the final database
+   * - R3-3
+     - The saving rests on the abstract SRAM model, which charges 1.345 pJ
+       on each clock edge whatever ``ce`` is. A compiled SRAM that gates its
+       own clock with its chip enable would save only the pin charge and its
+       clock input stage, about 0.2 to 1 mW for the 13
+     - minor
+     - None in the design. The specification and the power figures call the
+       saving an estimate on the abstract model
+     - Run R20's power breakdown, marked as an estimate
+   * - R3-4
+     - Until the tree is built, the flow times every gate enable against a
+       clock 140 ps early. An access gate hangs beside its SRAM, not at the
+       head of a gated branch, so that estimate is tens of ps too early for
+       it and placement repairs the enable logic of the spectrum SRAMs for
+       nothing
+     - minor
+     - The flow's SDC gives the access gates their own estimate, from the
+       gate's lead over the registers that drive its enable after the tree
+       (98 ps in run R20)
+     - Run R20, enable slack at the access gates after the tree
 
 Verification notes
 ==================
@@ -210,11 +255,13 @@ LANES 4, and they stand as known weaknesses of the bench.
      - The run also applies the resets with ``test_mode`` at 1, where they
        act straight from the pins with every synchronizer bypassed
    * - ECO 1, ARQOS check
-     - The patched testbench checks ``m_axi_arqos`` on every AR handshake
-       and fails on release 1.1's RTL. Of the mutant draws on the patched
-       copy with the default seed and seeds 2 and 3, only seed 3 put a
-       mutant in the new logic
-       (``m_axi_arqos[3]`` inverted), which ``axi_err`` catches, and two
-       mutants made by hand in a scratch copy (lost reset, ARQOS changing
-       under a stalled AR, not kept in the repository) were caught. The check's two known limits are given in
+     - The base's bench now checks ``m_axi_arqos`` on every AR handshake,
+       and the sign-off configuration plants the fault ``arqos_zero``
+       (ARQOS 0 on the reads of harmonic jobs), on which the bench must
+       fail. In release 1.2, where the check ran on a patched copy, only
+       seed 3 of the mutant draws (the default seed and seeds 2 and 3) put
+       a mutant in the new logic (``m_axi_arqos[3]`` inverted), which
+       ``axi_err`` catches, and two mutants made by hand in a scratch copy
+       (lost reset, ARQOS changing under a stalled AR, not kept in the
+       repository) were caught. The check's two known limits are given in
        `Celery-HSUM block specification <plan.rst>`__, section Verification

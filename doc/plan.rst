@@ -379,6 +379,22 @@ and returned when the staging register that beat goes into has drained, so
 the count covers the beats in the capture and transport registers too. The
 tile staging register has one credit.
 
+Every AR carries the job kind on ``m_axi_arqos``, 8 for a harmonic job and 0
+for a correlation job (see `Celery-HSUM interface <interface.rst>`__,
+section AXI traffic). The NoC arbitrates each pseudo-channel between its
+engine and other traffic. The harmonic summer evaluates only as fast as AXI
+refills its strips, while tile reads and plane writes are bulk traffic, so
+an ARQOS of 8 lets the NoC serve the strip reads ahead of them. The
+sequencer's job-kind register ``harm_q`` goes to the AXI master as
+``job_harm``. The master loads ``m_axi_arqos`` with ``{job_harm, 3'b000}``
+together with ``m_axi_araddr`` and ``m_axi_arlen``, in the same ``ar_clk``
+register block and with the same ``ar_load`` enable and synchronous reset.
+``harm_q`` changes only when a job starts, and a job starts only once the
+AXI master reports no read outstanding, so every AR of a job carries that
+job's kind, also after an error abort. Synthesis ties bits 2 to 0 low and
+keeps bit 3 as one register, ``axi/m_axi_arqos[3]``, which is scanned like
+the other AR port registers.
+
 Job and configuration order
 ===========================
 
@@ -536,10 +552,13 @@ The ``core_clk`` rate is set by the pseudo-channel (32 GB/s over 256 bits).
 ``core_clk`` enters at the centre of the north edge and ``ctl_clk`` on the
 west edge. The port registers of the AXI port hang on one balanced branch of
 the ``core_clk`` tree, within 30 ps of their mean arrival, because the port
-budgets count from that mean. The SRAM clock pins come off the tree while
-it is built, and each SRAM then gets a clock buffer of its own beside its
-pin, fed from the parent of the nearest ungated leaf, so it arrives with
-that leaf's registers without loading the leaf with its 25 fF clock pin.
+budgets count from that mean. Each SRAM is clocked through an access gate
+of its own (a ``clock_gate`` in its wrapper, with the SRAM's ``ce`` as the
+enable), so its clock runs only in the cycles with an access. The gates come
+off the tree while it is built. Each is then placed beside its SRAM's clock
+pin, sized up to an ICGx4 to drive the 25 fF pin alone, and fed from two
+levels above the nearest ungated leaf, so that the gate's own delay lands
+the SRAM on that leaf's registers without loading the leaf.
 Leaf clusters are at most 30 um across, to keep the clock edge at the
 registers within 60 ps at TT. The ``core_clk`` insertion delay is about 350
 ps at SS, with about 80 ps between the earliest and the latest register
@@ -557,7 +576,14 @@ stage ended at -8.5 ps where run R11 had ended at -35.4 ps on the same
 placement, so that the routed database missed on one endpoint only.
 
 Every register bank of 16 bits or more with a load enable sits behind a
-``clock_gate`` (an ICG cell, with its SE pin tied to ``scan_en``).
+``clock_gate`` (an ICG cell, with its SE pin tied to ``scan_en``), and so
+does every SRAM. An SRAM's ``ce`` is high in 4% to 12% of the cycles of the
+``workload`` run, and the abstract SRAM model charges 1.345 pJ on each clock
+edge whether ``ce`` is high or not, 2.69 mW a macro at 1 GHz. With ``ce`` low
+the macro does nothing on the edge, so gating its clock changes no
+behaviour. A compiled SRAM that gates its own clock with its chip enable
+would draw little in those cycles anyway, so the saving stands as an
+estimate on the abstract model.
 
 The tree reaches a clock gate ahead of the registers behind it, by the gated
 branch's own insertion delay, so a gate enable has that much less of the
@@ -606,9 +632,9 @@ Scan
 The block is full scan. After floorplanning every flop without an
 asynchronous reset is swapped for its scan twin (SDFH of the same drive and
 Vt flavour), and after global placement the chains are stitched by location
-(run R02). From release 1.2 one flop is not scanned: ECO 1's ARQOS register
-is a spare ``DFFHQNx1``, which has no scan input, so it cannot join a chain
-in the metal layers alone.
+(run R02). Only the asynchronous-reset flops of the reset synchronizers and
+the flops of the spare-cell groups (see `Spare cells`_) stay out of the
+chains.
 
 .. list-table::
    :header-rows: 1
@@ -844,80 +870,6 @@ that was legalized into the pin channel between the west SRAM columns). The
 groups stand densest over the AXI band, the parser and sequencer, and the
 strip banks, and thinnest over the lanes. The layout picture shows each
 group as a black bar.
-
-ECO 1: read QoS
-===============
-
-ECO 1 makes ``m_axi_arqos`` carry the job kind. Every AR of a harmonic job
-carries 8, and every AR of a correlation job carries 0 (see `Celery-HSUM
-interface <interface.rst>`__, section AXI traffic). The NoC arbitrates each
-pseudo-channel between its engine and other traffic, and the harmonic
-summer evaluates only as fast as AXI refills its strips, while tile reads
-and plane writes are bulk traffic. An ARQOS of 8 lets the NoC serve the
-strip reads ahead of that bulk traffic.
-The change is made on release 1.1's final database in the metal layers
-alone, from the cells of one spare group.
-
-In the RTL, the sequencer's job-kind register ``harm_q`` goes to the AXI
-master, which loads ``m_axi_arqos`` with ``{job_harm, 3'b000}`` together with
-``m_axi_araddr`` and ``m_axi_arlen``, in the same ``ar_clk`` register block
-and with the same ``ar_load`` enable and synchronous reset. ``harm_q``
-changes only when a job starts, and a job starts only once the AXI master
-reports no read outstanding, so every AR of a job carries that job's kind,
-also after an error abort. Release 1.1's RTL and testbench stay as they are
-under ``rtl/`` and ``tb/``. The change is a patch in ``eco/eco1/``, which
-``make`` applies to a copy under ``build/eco1/`` for synthesis, the
-testbench and sign-off.
-
-Synthesis keeps bit 3 as one register and ties bits 2 to 0 low. In the
-layout, ``flow/eco1.tcl`` builds that register from the spare group nearest
-the ``m_axi_arqos[3]`` pin (``spare_33``, among the AR port registers):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 28 50
-
-   * - Spare cell
-     - Function
-     - Inputs
-   * - ``flop_0`` (``DFFHQNx1``)
-     - The register, renamed ``axi/m_axi_arqos[3]$_SDFFE_PP0P_``
-     - Clock from the ``ar_clk`` leaf of the nearest AR address register
-   * - ``and_0`` (``AND2x2``)
-     - Synchronous reset
-     - The mux output and the AR registers' own not-reset net
-   * - ``oai22_0`` (``OAI22x1``)
-     - Load or hold: ``!((QN | ar_load) & (hold | harm_n))``
-     - The flop's QN, ``ar_load``, ``hold`` and the QN of ``jobs/harm_q``
-   * - ``inv_1`` (``INVx2``)
-     - ``ar_load`` from ``hold``
-     - ``hold``
-   * - ``buf_0`` (``BUFx4``)
-     - Hold delay on ``hold``
-     - ``hold`` after the AR registers' own hold buffer
-   * - ``inv_0`` (``INVx2``)
-     - Drives the port from QN
-     - The flop's QN
-
-``hold`` is the NOR2 of the ``arvalid`` register's QN and the buffered
-``arready``, which synthesis already builds for the AR registers. The
-``m_axi_arqos[3]`` tie cell of release 1.1 is cut from the port and stays in
-place. The flop joins no scan chain, because a spare flop has no scan
-input. The scan test therefore covers neither it nor the five gates around
-it (four in front, the port inverter behind), nor the new branches of
-``net1163``, ``net3820``, ``axi/net23290`` and the ``ar_clk`` leaf. Only the
-functional test covers them.
-
-The script finds every object by query, cuts the spare inputs from their
-tie nets, rewires, renames the flop so that equivalence pairs it with the
-register of the resynthesized RTL, deletes the wires of every net it
-touched, and routes them again with incremental global routing and the
-detailed router. The result is the flow variant ``eco1``, with its own
-final report and GDS. ``signoff/celery_hsum_eco1.toml`` signs it off with
-the same limits, against the patched RTL and testbench, with a ``[frozen]``
-table that holds the base layers, ports, pins, pin order, outline and clock
-tree of release 1.1's database, the new register being the one exception
-in the tree, and goals of no cell added, removed, moved or resized.
 
 Sizes and margins
 =================
@@ -1634,17 +1586,19 @@ the job's command being accepted to its done record. The figures it gave are
 in `Throughput`_. The coverage and mutant results, and the weaknesses that
 the bench leaves, are given in `Design review <design_review.rst>`__.
 
-For ECO 1, the memory model also checks ``m_axi_arqos`` on every AR
-handshake against the kind of the job that the read belongs to, and holds
-every AR field, ARQOS included, steady while ``arvalid`` is high and
+The memory model also compares ``m_axi_arqos`` at every AR handshake with
+the kind of the job that the read belongs to, and checks that every AR
+field, ARQOS included, stays steady while ``arvalid`` is high and
 ``arready`` low. It follows the jobs in stream order from the read ranges
-that the model writes for each case (``tests/cases/eco1``): a read belongs
-to the current job until all of that job's beats are requested or an error
-response aborts it, and a new job must find no read outstanding. The bench
-samples at each ``core_clk`` edge, so it checks ARQOS from the second edge
-of a core reset, which shows the value that the first edge loaded, until
-the next AR. The ECO configuration's fault entry runs this bench on release 1.1's
-RTL, where it fails on the first read of a harmonic job.
+that the model writes for each case (``reads.hex`` under
+``tests/cases/eco1``, a folder name kept from release 1.2 because the
+testbench reads it). A read belongs to the current job until all of that
+job's beats are requested or an error response aborts it, and a new job must
+find no read outstanding. The bench samples at each ``core_clk`` edge, so it
+checks ARQOS from the second edge of a core reset, which shows the value
+that the first edge loaded, until the next AR. The sign-off configuration
+plants the fault ``arqos_zero``, which sends ARQOS 0 on the reads of
+harmonic jobs too, and the bench must fail on it.
 
 The check has two known limits. A read queued before an error that left only
 after every earlier read had returned, followed by a job of the same kind
@@ -1653,7 +1607,6 @@ This needs the AR channel stalled for longer than the read latency, and no
 run does that. The case generator also refuses a case in which an aborted
 job and the next one differ in ARQOS and share beats, and no current case
 does, so that combination is not tested. Reads that go on after a
-``ctl_rst_n`` abort are checked but not counted in the printed totals.
-ECO 1 is verified for the ARQOS value on every AR and for its stability
-under a stalled AR. Its effect on harmonic throughput depends on the NoC,
-which the bench does not model, and is not measured.
+``ctl_rst_n`` abort are checked but not counted in the printed totals. The
+effect of ARQOS on harmonic throughput depends on the NoC, which the bench
+does not model, and is not measured.

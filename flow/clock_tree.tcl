@@ -15,17 +15,24 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_net [[$block findBTerm core_clk] getNet]
 
-# SRAM clock pins
+# SRAM access gates
 # The tree builder gives macros a tree of their own, which clocks them well ahead of the
-# registers they talk to. Their clock pins come off now and join the register tree afterwards.
+# registers they talk to. Each SRAM's access gate comes off core_clk now and joins the register
+# tree afterwards, beside its SRAM.
 set sram_count 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set pin [$inst findITerm clk]
-    if {$pin eq "NULL" || [$pin getNet] ne $core_net} {
-        error "clock_tree: [$inst getName] has no clk pin on core_clk"
+    set sram_net [[$inst findITerm clk] getNet]
+    set driver [expr {$sram_net eq "NULL" ? "NULL" : [$sram_net getFirstOutput]}]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        error "clock_tree: the clk pin of [$inst getName] is not driven by a clock gate"
     }
-    $pin disconnect
+    set gate_clock [[$driver getInst] findITerm CLK]
+    if {[$gate_clock getNet] ne $core_net} {
+        error "clock_tree: the access gate of [$inst getName] is not on core_clk"
+    }
+    $gate_clock disconnect
     incr sram_count
 }
-puts "clock_tree: $sram_count SRAM clock pins taken off core_clk"
+puts "clock_tree: $sram_count SRAM access gates taken off core_clk"
+

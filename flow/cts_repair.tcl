@@ -36,16 +36,20 @@ if {![dict size $leaves]} {
     error "cts_repair: no ungated leaf of core_clk found"
 }
 
-# SRAM clock pins
-# Each SRAM gets a clock buffer of its own beside its pin, driven from the parent of the nearest
-# ungated leaf, so it arrives with that leaf's registers. Hung on the leaf itself, SRAMs 25 to
-# 40 um away slowed the clock edge at the leaf's registers to 94 ps at TT against 60 (run R04).
-set clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
-set sram_index 0
+# SRAM access gates
+# Each SRAM's access gate moves beside its clock pin and is driven from two levels above the
+# nearest ungated leaf, which the gate's own delay brings back to the arrival of that leaf's
+# registers. Hung on a leaf itself, SRAMs 25 to 40 um away slowed the clock edge at the leaf's
+# registers to 94 ps at TT against 60 (run R04). The gate drives the macro pin alone, and the
+# wrapper's ICGx1 gave that 25 fF pin 357 ps of slew at SS, so it becomes an ICGx4.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
+set sram_count 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set sram_pin [$inst findITerm clk]
-    if {[$sram_pin getNet] ne "NULL"} continue
+    set gate [[[$sram_pin getNet] getFirstOutput] getInst]
+    set gate_clock [$gate findITerm CLK]
+    if {[$gate_clock getNet] ne "NULL"} continue
     lassign [$sram_pin getAvgXY] found sram_x sram_y
     set best ""
     set best_distance 1e30
@@ -58,18 +62,21 @@ foreach inst [$block getInsts] {
         }
     }
     set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
-    set buffer [odb::dbInst_create $block $clock_buffer sram_clock_buffer_$sram_index]
-    set sram_net [odb::dbNet_create $block sram_clock_$sram_index]
-    $sram_net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $sram_net
-    $sram_pin connect $sram_net
-    $buffer setLocation $sram_x $sram_y
-    $buffer setPlacementStatus PLACED
-    puts [format "cts_repair: %s clocked from %s beside the leaf %s, %.1f um from its buffer" \
-        [$inst getName] [$parent getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
-    incr sram_index
+    set driver [$parent getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set parent [[[$driver getInst] findITerm A] getNet]
+    }
+    $gate swapMaster $gate_master
+    [$gate findITerm CLK] connect $parent
+    [$sram_pin getNet] setSigType CLOCK
+    $gate setLocation $sram_x $sram_y
+    $gate setPlacementStatus PLACED
+    puts [format "cts_repair: %s clocked through %s from %s beside the leaf %s, %.1f um from its buffer" \
+        [$inst getName] [$gate getName] [$parent getName] [$best getName] \
+        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    incr sram_count
 }
+puts "cts_repair: $sram_count SRAM access gates on the register tree"
 global_connect
 
 # Arrivals at the registers on the built tree

@@ -1,6 +1,7 @@
 // 256x64 single-port SRAM wrapper
 module sram_256x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -8,8 +9,19 @@ module sram_256x64 (
   output logic [63:0] rdata
 );
 
-  fakeram_256x64 macro (
+  // The macro draws its clock energy on every edge, whether it is accessed or not, so its clock
+  // runs only in cycles with an access. With ce low the macro does nothing on the edge anyway.
+  logic macro_clk;
+
+  clock_gate access_gate (
     .clk(clk),
+    .enable(ce),
+    .scan_en(scan_en),
+    .gated_clk(macro_clk)
+  );
+
+  fakeram_256x64 macro (
+    .clk(macro_clk),
     .ce_in(ce),
     .we_in(we),
     .addr_in(addr),

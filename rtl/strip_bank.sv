@@ -158,12 +158,13 @@ module strip_bank #(
   assign sram_wdata = head_data[64 * word_q +: 64];
 
   sram_256x64 memory (
-    .clk   (clk),
-    .ce    (sram_ce),
-    .we    (write_now),
-    .addr  (sram_addr),
-    .wdata (sram_wdata),
-    .rdata (sram_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (sram_ce),
+    .we      (write_now),
+    .addr    (sram_addr),
+    .wdata   (sram_wdata),
+    .rdata   (sram_rdata)
   );
 
   // point register

@@ -27,6 +27,7 @@ module template_taps
 
   sram_256x128 template_memory (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(tmpl_we || template_read),
     .we(tmpl_we),
     .addr(tmpl_we ? tmpl_addr : template_addr),

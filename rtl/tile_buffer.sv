@@ -85,6 +85,7 @@ module tile_buffer (
 
     sram_256x64 spectrum_memory (
       .clk(clk),
+      .scan_en(scan_en),
       .ce(memory_ce[i]),
       .we(memory_we[i]),
       .addr(memory_addr[i]),
