@@ -235,6 +235,16 @@ views: $(VIEW_RESULTS)/6_final.gds
 	grep -h '^\(PASS\|FAIL\) \(altered_copy\|check_views\)' $(FLOW_DIR)/logs/asap7/celery_hsum/$(VIEW_VARIANT)/check_views_func_SS_altered.log || status=1; \
 	exit $$status
 
+# Power by group (sign-off's clock, sequential, combinational and macro), by unit and by kind
+# (internal, switching, leakage), from the last sign-off run's table of instance power (a report,
+# not a check)
+POWER_DIR ?= $(CURDIR)/build/signoff/celery_hsum/power
+.PHONY: power-breakdown
+power-breakdown:
+	POWER_DIR=$(POWER_DIR) POWER_DB=$(POWER_DIR)/../layout/final.odb \
+	  openroad -no_splash -no_init -threads 1 -exit scripts/power_breakdown.tcl 2>&1 | tee build/power_breakdown.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
 # Placed design against the floorplan targets
 CHECK_STAGE ?= 3_place
 export CHECK_STAGE

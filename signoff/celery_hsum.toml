@@ -144,6 +144,11 @@ modes = ["shift"]
 from = ["scan_lockup_*"]
 reason = "lockup latch where a chain passes from ctl_clk flops to core_clk flops; in shift both clocks come from one tester clock in phase, and the latch holds the last ctl_clk bit for half a cycle"
 
+# Power at TT on the workload run, SRAMs included
+[[goal]]
+figure = "power_mw"
+max = 90.0
+
 # Faults
 [[fault]]
 patch = "tests/cases/faults/arqos_zero.patch"
