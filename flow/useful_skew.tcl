@@ -16,12 +16,16 @@ proc useful_skew {prefix target {skip {}}} {
     set skew_groups {}
     foreach item $failing {
         lassign $item pin slack
-        set inst [[sta::sta_to_db_pin $pin] getInst]
+        # An output port has no register to clock later
+        set db_pin [sta::sta_to_db_pin $pin]
+        if {$db_pin eq "NULL"} continue
+        set inst [$db_pin getInst]
         if {$inst eq "NULL" || [dict exists $skip [get_full_name [get_cells -of_objects $pin]]]} continue
         set clock_pin [$inst findITerm CLK]
         if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || $clock_pin eq "NULL"} continue
         set leaf [$clock_pin getNet]
-        if {$leaf eq "NULL" || ![string match BUF* [[[[$leaf getFirstOutput] getInst] getMaster] getName]]} continue
+        if {$leaf eq "NULL" || [$leaf getFirstOutput] eq "NULL"} continue
+        if {![string match BUF* [[[[$leaf getFirstOutput] getInst] getMaster] getName]]} continue
         set need [expr {$target - $slack}]
         set room 1e30
         foreach out_path [find_timing_paths -from [get_cells -of_objects $pin] -path_delay max -group_path_count 1 \
