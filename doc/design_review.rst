@@ -188,10 +188,13 @@ by the plusarg that selects them.
        at SS (52 ps at FF), which takes the SRAM input hold at FF from
        +10.3 ps to about -56 ps on all 13 SRAMs
      - serious
-     - The tree stage makes each gate an ICGx4 beside its SRAM and feeds it
-       from two levels above the nearest ungated leaf
-     - Run R20: the SRAM clock pins after the tree and at the final
-       database, and hold at the SRAM inputs
+     - The tree stage stands each gate beside the buffer that drives the
+       parent of the nearest ungated leaf, on that buffer's input, with a
+       BUFx12f beside the SRAM on its pin. An ICGx4 on the pin (71 ps at FF)
+       and gates on nets two levels up (six long stubs on one net, a scan
+       chain's last register 59 ps late at sign-off) were tried first
+     - Run R20 and its trials, and run R21: the SRAM clock pins, hold at
+       the SRAM inputs and port skew at sign-off
    * - R3-2
      - The RTL change alone stops the flow at the tree stage, because the
        SRAM clock pins are no longer on ``core_clk``. CI runs the flow only

@@ -555,10 +555,12 @@ the ``core_clk`` tree, within 30 ps of their mean arrival, because the port
 budgets count from that mean. Each SRAM is clocked through an access gate
 of its own (a ``clock_gate`` in its wrapper, with the SRAM's ``ce`` as the
 enable), so its clock runs only in the cycles with an access. The gates come
-off the tree while it is built. Each is then placed beside its SRAM's clock
-pin, sized up to an ICGx4 to drive the 25 fF pin alone, and fed from two
-levels above the nearest ungated leaf, so that the gate's own delay lands
-the SRAM on that leaf's registers without loading the leaf.
+off the tree while it is built. Each gate then takes the place of a clock
+buffer level: it stands beside the buffer that drives the parent net of the
+nearest ungated leaf and shares that buffer's input, and a clock buffer of
+its own beside the SRAM drives the 25 fF pin. The SRAM so arrives with the
+leaf's registers, without loading the leaf or the tree net above it (run
+R20).
 Leaf clusters are at most 30 um across, to keep the clock edge at the
 registers within 60 ps at TT. The ``core_clk`` insertion delay is about 350
 ps at SS, with about 80 ps between the earliest and the latest register

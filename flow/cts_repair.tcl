@@ -37,17 +37,22 @@ if {![dict size $leaves]} {
 }
 
 # SRAM access gates
-# Each SRAM's access gate moves beside its clock pin and is driven from two levels above the
-# nearest ungated leaf, which the gate's own delay brings back to the arrival of that leaf's
-# registers. Hung on a leaf itself, SRAMs 25 to 40 um away slowed the clock edge at the leaf's
-# registers to 94 ps at TT against 60 (run R04). The gate drives the macro pin alone, and the
-# wrapper's ICGx1 gave that 25 fF pin 357 ps of slew at SS, so it becomes an ICGx4.
-set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
+# Each SRAM's access gate stands beside the buffer that drives the parent of the nearest ungated
+# leaf, on that buffer's input net, and a BUFx12f beside the SRAM's clock pin takes the gate's
+# output to the 25 fF pin. The gate's delay then stands in for the parent buffer's, so the SRAM
+# arrives with that leaf's registers, and the tree net above carries only a short stub. Trials on
+# run R20's placement: the wrapper's ICGx1 alone on the pin gave 357 ps of slew at SS; an ICGx4
+# on the pin took 71 ps at FF and left the SRAM inputs 32 ps short of hold after repair; gates
+# beside their SRAMs on nets two levels up loaded one net with six long stubs, which made a scan
+# chain's last register 59 ps late at sign-off. Hung on a leaf itself, SRAMs slowed the clock
+# edge at the leaf's registers to 94 ps at TT against 60 (run R04).
+set clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
 set sram_count 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set sram_pin [$inst findITerm clk]
-    set gate [[[$sram_pin getNet] getFirstOutput] getInst]
+    set gated_net [$sram_pin getNet]
+    set gate [[$gated_net getFirstOutput] getInst]
     set gate_clock [$gate findITerm CLK]
     if {[$gate_clock getNet] ne "NULL"} continue
     lassign [$sram_pin getAvgXY] found sram_x sram_y
@@ -62,17 +67,24 @@ foreach inst [$block getInsts] {
         }
     }
     set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
-    set driver [$parent getFirstOutput]
-    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        set parent [[[$driver getInst] findITerm A] getNet]
-    }
-    $gate swapMaster $gate_master
-    [$gate findITerm CLK] connect $parent
-    [$sram_pin getNet] setSigType CLOCK
-    $gate setLocation $sram_x $sram_y
+    set parent_buffer [[$parent getFirstOutput] getInst]
+    set source [[$parent_buffer findITerm A] getNet]
+    lassign [[$parent_buffer findITerm A] getAvgXY] found source_x source_y
+    $gate_clock connect $source
+    $gate setLocation $source_x $source_y
     $gate setPlacementStatus PLACED
-    puts [format "cts_repair: %s clocked through %s from %s beside the leaf %s, %.1f um from its buffer" \
-        [$inst getName] [$gate getName] [$parent getName] [$best getName] \
+    set buffer [odb::dbInst_create $block $clock_buffer sram_clock_buffer_$sram_count]
+    set sram_net [odb::dbNet_create $block sram_clock_$sram_count]
+    $sram_net setSigType CLOCK
+    $gated_net setSigType CLOCK
+    $sram_pin disconnect
+    [$buffer findITerm A] connect $gated_net
+    [$buffer findITerm Y] connect $sram_net
+    $sram_pin connect $sram_net
+    $buffer setLocation $sram_x $sram_y
+    $buffer setPlacementStatus PLACED
+    puts [format "cts_repair: %s clocked through %s and %s from %s above the leaf %s, %.1f um from its buffer" \
+        [$inst getName] [$gate getName] [$buffer getName] [$source getName] [$best getName] \
         [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
     incr sram_count
 }
