@@ -132,26 +132,29 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.hash
 # Scripted ECO on the routed database, streamed again as its own flow variant
 eco: $(ECO_RESULTS)/6_final.gds
 
-# Two rounds, the second on the first one's extracted result
+# One round of flow/eco.tcl on the extracted database in $(1), as step $(2), logged as $(3)
+define eco_round
+cp $(1)/6_final.odb $(ECO_RESULTS)/6_eco_input.odb
+cp $(1)/6_final.sdc $(ECO_RESULTS)/6_eco_input.sdc
+cp $(1)/6_final.spef $(ECO_RESULTS)/6_eco_input.spef
+$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(3) ECO_STEP=$(2)
+cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+$(ECO) do-6_report
+endef
+
+# Clock buffers first, then two repair rounds, each on the previous round's extracted result
 $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.hash
 	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_input.odb
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_input.sdc
-	cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/6_eco_input.spef
-	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ECO) do-6_report
-	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_input.odb
-	cp $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_input.sdc
-	cp $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_eco_input.spef
-	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_2
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ECO) do-6_report do-gds
+	$(call eco_round,$(RESULTS),clock,6_eco)
+	$(call eco_round,$(ECO_RESULTS),repair,6_eco_2)
+	$(call eco_round,$(ECO_RESULTS),repair,6_eco_3)
+	$(ECO) do-gds
 	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/report_clock.tcl RUN_LOG_NAME_STEM=6_3_report_final REPORT_STAGE=6_final
 
-# Whole sign-off of the timing ECO's final database, followed by the project's own scan and reset
-# checks (SIGNOFF_ARGS=--record writes the configuration's rows of runs/signoff.csv)
-CHECKS := signoff scan_shift_check reset_xcheck metrics
+# Whole sign-off of the timing ECO's final database, followed by the project's own checks: the
+# flow's setup and hold margins on the extracted result, scan shift, four-state reset and metrics
+# (SIGNOFF_ARGS=--record writes the configuration's rows of runs/signoff.csv)
+CHECKS := signoff eco_margins scan_shift_check reset_xcheck metrics
 CHAINS := $(FLOW_DIR)/reports/asap7/celery_hsum/base/3_scan_chains.rpt
 RECORD = 2>&1 | tee build/$(1).log; test $${PIPESTATUS[0]} -eq 0 && echo PASS > build/$(1).result || echo FAIL > build/$(1).result
 
@@ -161,6 +164,7 @@ VERDICT = 2>&1 | tee build/$(1).log; verdict=$$(tail -n 1 build/$(1).log | awk '
 
 signoff: $(ECO_RESULTS)/6_final.gds
 	signoff run signoff/celery_hsum.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) $(call VERDICT,signoff)
+	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_check ECO_STEP=check $(call RECORD,eco_margins)
 	scripts/scan_shift_check $(ECO_RESULTS)/6_final.odb $(CHAINS) $(call RECORD,scan_shift_check)
 	scripts/reset_xcheck $(RESULTS)/1_2_yosys.v $(call RECORD,reset_xcheck)
 	$(MAKE) -k metrics $(call RECORD,metrics)

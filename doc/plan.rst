@@ -566,10 +566,18 @@ registers within 60 ps at TT. The ``core_clk`` insertion delay is about 350
 ps at SS, with about 80 ps between the earliest and the latest register
 (runs R04 and R05).
 
-The ECO on the routed database runs in two rounds, the second on the first
-round's extracted result. Each round may clock a capture register that
-misses setup later, behind one or two buffers on its leaf, when the
-register's own outgoing paths keep 10 ps beyond that delay. This is how the
+The ECO on the routed database runs in three rounds, each on the previous
+round's extracted result. The first changes only clock nets: a leaf with an
+AXI port register more than 20 ps early goes behind a trim buffer at the
+centre of its port registers, and a capture register that misses setup may
+be clocked later, behind one or two buffers on its leaf, when the register's
+own outgoing paths keep 10 ps beyond that delay. The other two repair slew,
+setup and hold and touch no clock net. A net made in a session that has
+read a SPEF has no parasitics there, so a hold repair in the same session as
+a new clock buffer saw the capture clock without its wire and left +3.2 ps
+where the margin is 10 ps (run R17). ``make signoff`` then reads the last
+extraction at both corners against the flow's margins (setup 0, hold 10
+ps, no slew or capacitance violation) and fails if one is missed. This is how the
 squarer paths of the power unit close, whose capture registers sit on early
 leaves (run R04). The clock-tree stage runs the same procedure ahead of its
 setup repair, with its margin of 30 ps as the target and the port registers

@@ -1,7 +1,19 @@
 # Last timing, hold and electrical repairs on the routed database
 
+# Round: clock, repair or check
+# A net made in a session that reads a SPEF has no parasitics there (EST-0027), and the resizer
+# cannot estimate single nets without dropping the SPEF of all others. So the clock round adds the
+# clock buffers and repairs nothing, and the repair rounds time every clock net as extracted. The
+# data nets that a repair round adds still have no wire in its own session, so a second repair
+# round mends what the first one's extraction shows.
+set step $::env(ECO_STEP)
+if {$step ni {clock repair check}} {
+    error "eco: ECO_STEP must be clock, repair or check, not $step"
+}
+set stage [expr {$step eq "check" ? "6_final" : "6_eco_input"}]
+
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_eco_input.odb 6_eco_input.sdc
+load_design $stage.odb $stage.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -15,7 +27,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # sessions do. The stock final report reads it once for both, which reads FF hold up to 2.7 ps
 # lower on some scan-shift pins (run R13).
 foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_input.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/$stage.spef
 }
 
 # A round repairs hold up to the flow's margin, not only below zero
@@ -31,10 +43,24 @@ proc violations {} {
     return [expr {$setup < 0 || $hold * 1e12 < $::hold_margin || $electrical > 0}]
 }
 
+report_tns -digits 1
+set short [violations]
+
+# Last round's extracted result
+if {$step eq "check"} {
+    if {$short} {
+        error "eco: the extracted result misses the flow's margins"
+    }
+    puts "eco: the extracted result meets the flow's margins"
+    exit
+}
+
 # AXI port registers that the tree clocks early
 # Port budgets count from the mean arrival over all registers, and each register with a path to
 # or from an m_axi port must arrive within 30 ps of it. A register more than 20 ps early at the
-# slow corner gets a trim buffer in front of its clock pin, one for each leaf.
+# slow corner puts its leaf behind a trim buffer, once, in the clock round. Every port register on
+# that leaf moves behind it, because those left on the leaf arrive earlier once it has lost the
+# others (up to 10 ps at SS).
 source /opt/signoff/sdc.tcl
 set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
 set arrivals {}
@@ -48,12 +74,17 @@ foreach cell [concat [get_fanin -to [get_ports m_axi_* -filter "direction == out
     [get_fanout -from [get_ports m_axi_* -filter "direction == input"] -endpoints_only -only_cells]] {
     dict set port_registers [get_full_name $cell] 1
 }
-set early {}
+set port_leaves {}
+set early_leaves {}
 dict for {pin arrival} $arrivals {
-    if {$arrival < $reference - 20.0 && [dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]} {
-        dict lappend early [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+    if {![dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]} continue
+    set leaf [[[sta::sta_to_db_pin $pin] getNet] getName]
+    dict lappend port_leaves $leaf $pin
+    if {$arrival < $reference - 20.0} {
+        dict set early_leaves $leaf 1
     }
 }
+set early [dict filter $port_leaves script {leaf pins} {dict exists $early_leaves $leaf}]
 puts [format "eco: mean arrival %.1f ps, %d leaves with early AXI port registers" $reference [dict size $early]]
 
 # Input ports that lost their buffer
@@ -61,13 +92,16 @@ source [file join [file dirname [info script]] port_buffers.tcl]
 set unbuffered [llength [unbuffered_inputs]]
 puts "eco: $unbuffered input ports without a buffer"
 
-report_tns -digits 1
-set repair [expr {[violations] || [dict size $early] || $unbuffered}]
-if {!$repair} {
-    puts "eco: nothing to repair, the routed database is kept"
+if {$step eq "clock"} {
+    set change [expr {[dict size $early] > 0 || [sta::worst_slack_cmd max] < 0}]
+} else {
+    set change [expr {$short || $unbuffered > 0}]
+}
+if {!$change} {
+    puts "eco: nothing to change in the $step round, the routed database is kept"
 }
 
-if {$repair} {
+if {$change} {
     # Cells and positions before the round
     set before {}
     foreach inst [$block getInsts] {
@@ -78,83 +112,96 @@ if {$repair} {
     source $::env(PRE_GLOBAL_ROUTE_TCL)
     global_route -start_incremental
 
-    set index 0
-    set dbu [$block getDbUnitsPerMicron]
-    dict for {net pins} $early {
-        lassign [[sta::sta_to_db_pin [lindex $pins 0]] getAvgXY] found x y
-        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_$::env(PRIMARY_VT_TAG) -net [get_nets -of_objects [lindex $pins 0]] \
-            -load_pins $pins -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-            -buffer_name eco_axi_trim_$index -net_name eco_axi_trim_$index
-        incr index
-    }
-
-    port_buffers eco
-
-    # Useful skew
-    source [file join [file dirname [info script]] useful_skew.tcl]
-    useful_skew eco 5.0
-
-    # Electrical, setup and hold repair
-    repair_design -verbose
-
-    # Nets that repair_design leaves over their slew limit
-    # It skips nets that carry no timed path (a select held by case analysis, for example), so
-    # their loads are split here into groups of 24 by position, each behind its own buffer.
-    set report [file join $::env(REPORTS_DIR) 6_eco_slew.rpt]
-    report_check_types -max_slew -violators > $report
-    set slow_nets {}
-    set report_file [open $report]
-    foreach line [split [read $report_file] "\n"] {
-        if {![string match *VIOLATED* $line]} continue
-        set pin [get_pins -quiet [lindex $line 0]]
-        if {$pin eq ""} continue
-        set net [[sta::sta_to_db_pin $pin] getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            dict set slow_nets [$net getName] [get_nets -of_objects $pin]
-        }
-    }
-    close $report_file
-    set group_index 0
-    dict for {name net} $slow_nets {
-        set loads {}
-        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-            lappend loads [list $x $y $pin]
-        }
-        if {[llength $loads] <= 24} continue
-        set loads [lsort -real -index 0 [lsort -real -index 1 $loads]]
-        for {set first 0} {$first < [llength $loads]} {incr first 24} {
-            set group [lrange $loads $first [expr {$first + 23}]]
-            set pins {}
+    # Clock buffers
+    # Each trim buffer goes to the centre of its registers so that no branch of the new net is long.
+    if {$step eq "clock"} {
+        set index 0
+        set dbu [$block getDbUnitsPerMicron]
+        dict for {net pins} $early {
             set x_sum 0.0
             set y_sum 0.0
-            foreach load $group {
-                lassign $load x y pin
-                lappend pins $pin
+            foreach pin $pins {
+                lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
                 set x_sum [expr {$x_sum + $x}]
                 set y_sum [expr {$y_sum + $y}]
             }
-            set dbu [$block getDbUnitsPerMicron]
-            insert_buffer -buffer_cell BUFx4f_ASAP7_75t_$::env(PRIMARY_VT_TAG) -net $net \
-                -load_pins $pins -location [list [expr {$x_sum / [llength $group] / $dbu}] [expr {$y_sum / [llength $group] / $dbu}]] \
-                -buffer_name eco_split_$group_index -net_name eco_split_$group_index
-            incr group_index
+            set count [llength $pins]
+            insert_buffer -buffer_cell BUFx12f_ASAP7_75t_$::env(PRIMARY_VT_TAG) -net [get_nets -of_objects [lindex $pins 0]] \
+                -load_pins $pins -location [list [expr {$x_sum / $count / $dbu}] [expr {$y_sum / $count / $dbu}]] \
+                -buffer_name eco_axi_trim_$index -net_name eco_axi_trim_$index
+            incr index
         }
-        puts "eco: $name split into [expr {([llength $loads] + 23) / 24}] groups"
+
+        # Useful skew
+        source [file join [file dirname [info script]] useful_skew.tcl]
+        useful_skew eco 5.0
     }
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-    # Hold repair with the smallest delay cell only
-    # repair_timing uses one cell for every insertion (HB4, by delay over area) and silently skips
-    # a pin where that costs more than its setup slack less the margin. An HB4 costs about 105 ps
-    # at SS, more than the AXI read data registers have, so they stayed short of the margin at FF
-    # (run R13). The other buffers are barred for this step alone, which leaves HB1.
-    set hold_cells [get_lib_cells */HB1xp67_ASAP7_75t_*]
-    set other_buffers [get_lib_cells */BUF*]
-    unset_dont_use $hold_cells
-    set_dont_use $other_buffers
-    repair_timing -hold -hold_margin $hold_margin -setup_margin 10 -verbose
-    set_dont_use $hold_cells
-    unset_dont_use $other_buffers
+
+    # Electrical, setup and hold repair
+    if {$step eq "repair"} {
+        port_buffers eco
+
+        repair_design -verbose
+
+        # Nets that repair_design leaves over their slew limit
+        # It skips nets that carry no timed path (a select held by case analysis, for example), so
+        # their loads are split here into groups of 24 by position, each behind its own buffer.
+        set report [file join $::env(REPORTS_DIR) 6_eco_slew.rpt]
+        report_check_types -max_slew -violators > $report
+        set slow_nets {}
+        set report_file [open $report]
+        foreach line [split [read $report_file] "\n"] {
+            if {![string match *VIOLATED* $line]} continue
+            set pin [get_pins -quiet [lindex $line 0]]
+            if {$pin eq ""} continue
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set slow_nets [$net getName] [get_nets -of_objects $pin]
+            }
+        }
+        close $report_file
+        set group_index 0
+        dict for {name net} $slow_nets {
+            set loads {}
+            foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+                lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+                lappend loads [list $x $y $pin]
+            }
+            if {[llength $loads] <= 24} continue
+            set loads [lsort -real -index 0 [lsort -real -index 1 $loads]]
+            for {set first 0} {$first < [llength $loads]} {incr first 24} {
+                set group [lrange $loads $first [expr {$first + 23}]]
+                set pins {}
+                set x_sum 0.0
+                set y_sum 0.0
+                foreach load $group {
+                    lassign $load x y pin
+                    lappend pins $pin
+                    set x_sum [expr {$x_sum + $x}]
+                    set y_sum [expr {$y_sum + $y}]
+                }
+                set dbu [$block getDbUnitsPerMicron]
+                insert_buffer -buffer_cell BUFx4f_ASAP7_75t_$::env(PRIMARY_VT_TAG) -net $net \
+                    -load_pins $pins -location [list [expr {$x_sum / [llength $group] / $dbu}] [expr {$y_sum / [llength $group] / $dbu}]] \
+                    -buffer_name eco_split_$group_index -net_name eco_split_$group_index
+                incr group_index
+            }
+            puts "eco: $name split into [expr {([llength $loads] + 23) / 24}] groups"
+        }
+        repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+        # Hold repair with the smallest delay cell only
+        # repair_timing uses one cell for every insertion (HB4, by delay over area) and silently skips
+        # a pin where that costs more than its setup slack less the margin. An HB4 costs about 105 ps
+        # at SS, more than the AXI read data registers have, so they stayed short of the margin at FF
+        # (run R13). The other buffers are barred for this step alone, which leaves HB1.
+        set hold_cells [get_lib_cells */HB1xp67_ASAP7_75t_*]
+        set other_buffers [get_lib_cells */BUF*]
+        unset_dont_use $hold_cells
+        set_dont_use $other_buffers
+        repair_timing -hold -hold_margin $hold_margin -setup_margin 10 -verbose
+        set_dont_use $hold_cells
+        unset_dont_use $other_buffers
+    }
 
     # Legalize the new and resized cells only
     # Untouched cells are locked so that the router keeps their wiring.

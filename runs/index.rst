@@ -188,3 +188,12 @@ record of each run that decided something is beside this table.
      - as R18
      - as R18
      - as R18
+   * - `R20 <r20-new-base.rst>`__
+     - ``c8f22d4`` with the SRAM access gates of ``745818b`` (gates two levels up)
+     - GDS, timing ECO, whole sign-off (FAIL: port skew, record); trials of the tree stage on its placement
+     - +1.0 (sign-off) / +924.6 (flow)
+     - 0
+     - +8.0 (sign-off, FF)
+     - 0 (global route)
+     - 0 router markers, DRC passes
+     - 12,074

@@ -2,8 +2,8 @@ R17 ECO 1 on release 1.1's database
 ====================================
 
 Run R17 develops ECO 1, which sends ``m_axi_arqos`` 8 on the reads of
-harmonic jobs (see Celery-HSUM block specification, section ECO 1: read
-QoS), on a copy of run R15's build, which
+harmonic jobs (see Celery-HSUM block specification as of release 1.2,
+section ECO 1: read QoS; from release 2.0 the section Reads and R beats), on a copy of run R15's build, which
 is release 1.1's. Every base stage was up to date, so only the resynthesis
 of the patched RTL and the ``eco1`` flow variant ran, on 7 threads. The
 layout change is ``flow/eco1.tcl`` on the timing ECO's final database.
