@@ -111,7 +111,11 @@ by the plusarg that selects them.
        passes). Run R19 traced that to one more delay buffer that the tree
        builder put ahead of the ungated register tree from R14 on, which
        makes the 17 port registers on ungated leaves about 25 ps later
-       than the gated AXI banks. The fix waits for the next base
+       than the gated AXI banks. On the new base (run R20) they spread
+       36.3 ps on the base database, 24.8 ps after the tree with the
+       SRAM gates' later hang point. A branch of their own for the 17
+       ungated ones ended at 43.0 ps in a trial, and 40 registers behind
+       the AR clock gate are late too. Open
    * - DR-8
      - With 96 reads outstanding and 170 cycles of latency, plus three or
        four cycles of our own registers, the refill reaches 96/174 = 0.55

@@ -120,10 +120,12 @@ multiple of 5 um from the core origin and VDD 2.5 um further, so each bump
 site lies midway between a VSS and a VDD strap. Each bump must be at least
 20 um across, and it feeds every M9 strap of its own net whose centre lies
 within 10 um of the bump centre (four straps). The sign-off IR check
-takes the power of the ``workload`` bench at TT (95.8 mW, an estimate that
-rests on the typical-only SRAM model) at the 0.7 V supply, and gives a
-static drop of 14.5 mV (2.07% of 0.7 V, 2.30% of 0.63 V) on VSS
-and 13.8 mV (1.97% of 0.7 V) on VDD (run R08), against the limit of 3% per rail. With one
+takes the power of the ``workload`` bench at TT (63.5 mW in run R20, an
+estimate that rests on the abstract SRAM model) at the 0.7 V supply, and
+gives a static drop of at most 8.7 mV (1.24% of 0.7 V, 1.38% of 0.63 V),
+against the limit of 3% per rail. Release 1.2, whose SRAM clocks ran every
+cycle, drew 95.9 mW and dropped 14.5 mV (2.07%) on VSS and 13.8 mV (1.97%)
+on VDD. With one
 contact per bump the drop rose to about 3.2%. If the
 chip's sites differ, the IR-drop run must be repeated with the real sites.
 The block routes no signal on M8 or M9.

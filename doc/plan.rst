@@ -779,7 +779,11 @@ M6 and 6.8% of M7.
 The block draws about 81 mW at TT (estimate), 40 mW of logic and 41 mW of
 SRAMs (3 mW for each 256x64 and 5 mW for the 256x128), or about 2.2 W/mm2
 and 116 mA on each net. The logic figure was made for the planned 50,000
-cells, and the power run will replace it. The static drop limit is 3% on
+cells. The power runs came out lower on logic and higher on SRAM: release
+1.2 drew 95.9 mW, of which 18.2 mW was logic and 77.7 mW SRAM, since the
+sign-off figure adds the 3 mW and 5 mW to what the abstract SRAM model draws
+on every clock edge. With the SRAM clocks gated by access the block draws
+63.5 mW (run R20), which the grid is sized for with room to spare. The static drop limit is 3% on
 each rail. We size the grid for 3% of 0.63 V (18.9 mV) rather than of the
 typical supply (21 mV), so that it holds at the slow corner too. The planned
 split of the 18.9 mV is shown below. The first grid had strap pairs of 1.6

@@ -9,168 +9,126 @@ harmonics of every fundamental and reports the sums over threshold on its
 candidate stream. It is one flat block in ASAP7, built with
 OpenROAD-flow-scripts for 1.0 GHz at SS, 0.63 V and 100 C.
 
-![Routed layout of run R18 after ECO 1, cells coloured by unit, with a key to the units, the AXI and ctl_clk bands, the SRAM roles, the spare-cell groups and the pin groups](runs/images/r18-final.png)
+![Routed layout of run R18 (release 1.2), cells coloured by unit, with a key to the units, the AXI and ctl_clk bands, the SRAM roles, the spare-cell groups and the pin groups](runs/images/r18-final.png)
 
 ## Releases
 
-Release 1.2 is commit `7a208e1`. It is release 1.1's database with ECO 1,
-which changes the metal layers alone. Later commits change only documents,
-records, how `make signoff` keeps the command's verdict, the per-input
-listing of `flow/report_eco1.tcl` (now with the spare `BUFx4`) and a new
-report, `make port-arrivals`. No stage of the flow reads any of them. Run R18 ran `make signoff SIGNOFF_ARGS=--record`
-on a clean checkout of `7a208e1` beside the locked files, with an empty
-`build/`, every stage on 7 threads. It rebuilt release 1.1's
-database and its timing ECO, made ECO 1 on it, and ran the sign-off command
-and our own checks on both, in 2 hours 53 minutes. Release 1.1's database
-came out byte for byte as in run R15, and gave SIGNOFF PASS in the run (28
-checks) and with `--release` (29, the lock and the record included). ECO
-1's database gave SIGNOFF OPEN (29 checks passed, two goals open, see
-below), and with `--release`, which allows nothing open, SIGNOFF FAIL on
-those two goals alone (30 checks passed, the record included).
-Scan shift and the four-state reset simulation pass on both databases. Of
-our own metrics only RC correlation misses, as before.
+Release 1.2 is commit `7a208e1`: release 1.1's database with ECO 1 in metal.
+Run R18 built it from a clean checkout. Release 1.1's database gave SIGNOFF
+PASS there, and ECO 1's database SIGNOFF OPEN on two goals, `cells_added`
+and `cells_removed`, which release 1.2's records call faults of the command.
+The `cells_added` row was not a fault of the command. It followed from
+renaming the spare flop to the RTL register's name, and the command's help
+says that its equivalence checks pair renamed registers. The next metal ECO
+keeps each spare's own name unless a run shows equivalence failing without
+the rename. The `cells_removed` row for the cut tie cell, which the netlist
+still lists, stays as it was described.
 
-ECO 1 (see Celery-HSUM block specification, section ECO 1: read QoS) makes
-`m_axi_arqos` 8 on every AR of a harmonic job and 0 on every AR of a
-correlation job, so that the
-memory NoC can serve the strip reads of the harmonic summer ahead of bulk
-traffic. Release 1.1 sends 0 on every AR. `rtl/` and `tb/` stay release
-1.1's, and the change to them is a patch in `eco/eco1/` that `make` applies
-to a copy under `build/eco1/`. `flow/eco1.tcl` makes it on release 1.1's
-final database as the flow variant `eco1`, which
-`signoff/celery_hsum_eco1.toml` signs off with the same limits and a
-`[frozen]` table. What it cost, from R18:
+Each release builds from its own commit: clone the repository, `git
+checkout` the commit, and run `make signoff` with an empty `build/`, beside
+the locked files of its time. Release 1.2 is `7a208e1` (run R18), release
+1.1 `98b0480` (runs R15 and R16) and release 1.0 `75fc25e` (run R09, whose
+Makefile default is 8 threads). Their `lock` item compares the checkout with
+the locked files of their time. Today's locked files hold ECO 1's bench, so
+against them that item fails at all three commits.
 
-| figure | release 1.1 | ECO 1 |
-|---|---|---|
-| cells | 202,896 instances with fill and taps, 59 spare groups | the same instances in the same places; six spare cells of group `spare_33` wired in (`DFFHQNx1`, `AND2x2`, `OAI22x1`, two `INVx2`, `BUFx4`), the tie cell of `m_axi_arqos[3]` cut |
-| nets | 85,707 | 5 new and 7 rerouted, on M1 to M6 (sign-off counts 12 rerouted) |
-| wire length (sign-off) | 486,400 um | 486,470 um |
-| worst setup (sign-off) | +2.1 ps | +2.0 ps |
-| worst hold (sign-off) | +3.2 ps | +3.2 ps |
-| new register (flow, extracted) | none | setup +22.8 ps into D at SS, hold +24.0 ps at FF, clock-pin slew 13.5 ps at SS |
-| power (sign-off, TT) | 95.9 mW | 95.9 mW |
+## Work after release 1.2
 
-The layout picture of the ECO's region is in run R17's record, whose
-database R18 rebuilt exactly.
+Main is on its way to release 2.0, a new base. No release has been cut
+from it. The changes so far:
 
-Two goals of the ECO configuration stand open in `signoff/pending` as
-faults of the command. The figures `cells_added` (1) and `cells_removed` (2)
-count cells by name. The spare flop that takes the register's name
-therefore counts once as removed and once as added, and the tie cell cut
-from `m_axi_arqos[3]` keeps its place but drops out of the netlist. The
-command's base-layer comparison finds the same cells in the same places.
-`scripts/eco_routes.py --cells-unchanged` stands in for the two goals
-(`make eco1-report`) and passes with one rename in place and no cell added,
-removed, moved or resized. The ECO configuration is therefore not signed
-off. Every other check of the command passes on it, but for antenna, rebuilt
-and levels, which have nothing to judge.
+* ECO 1's read QoS is in the RTL and the bench (see Celery-HSUM block
+  specification, section Reads and R beats). The `eco1` flow variant, its
+  configuration and patches are gone. The ARQOS register is an ordinary
+  register, on a scan chain like its neighbours (run R20), and the
+  sign-off configuration plants the fault `arqos_zero` (ARQOS 0 on harmonic
+  reads), on which the bench fails. The spare-cell groups and the ECO tools
+  (`scripts/eco_routes.py`, `scripts/eco_picture.py`) stay for the next
+  metal change.
+* Each SRAM's clock runs only in the cycles with an access, through a
+  clock gate in its wrapper. `make power-breakdown` splits the sign-off
+  power by group, unit and kind: release 1.2's 95.9 mW were 18.2 mW of
+  logic and 77.7 mW of SRAM, of which 36.7 mW came from the abstract SRAM
+  model's energy on every clock edge. The new base draws 63.5 mW (run R20),
+  against the goal of at most 90 mW that `signoff/celery_hsum.toml` now
+  holds. The saving rests on the abstract model and is an estimate. Its
+  review is rows R3 of the review table.
+* The timing ECO adds its clock buffers in a round of its own and repairs in
+  two later rounds, so that the hold repair times every clock net as
+  extracted. On release 1.2's base the endpoint that had ended at +3.2 ps
+  came out at +9.9 ps against the 10 ps margin. `make signoff` checks the
+  last extraction against the flow's setup and hold margins.
+* In the tree stage each SRAM's access gate takes the place of a clock
+  buffer level above its nearest leaf. In run R20 the gates hung two levels
+  up beside their SRAMs and loaded one tree net, and sign-off's port skew
+  failed (59 ps against 50). The present hang point was tried on R20's
+  placement through the tree stage, where the AXI port registers spread
+  24.8 ps and the hold repair needed 56 delay cells instead of 149.
 
-Release 1.1 stays buildable: clone the repository, `git checkout 98b0480`,
-and run `make signoff` with an empty `build/` (runs R15 and R16). At release
-1.2 the base stages are unchanged, so `signoff run signoff/celery_hsum.toml`
-judges release 1.1's database, and `make views VIEW_VARIANT=eco` writes its
-views. Release 1.0 builds the same way from `75fc25e`, whose Makefile
-default is 8 threads, the count of its runs.
+**Nothing on main is signed off.** Open items, with their runs:
 
-Changes in release 1.1, against release 1.0 (run R09):
+* AXI port registers within 30 ps of their mean (DR-7): 36.3 ps on R20's
+  base database, 24.8 ps after the tree with the present hang point. The
+  late ones are the 17 on ungated leaves of the register tree and the 40
+  behind the AR clock gate. A branch of their own for the 17 was tried on
+  R20's placement and ended at 43.0 ps (run R20). A clock structure that
+  balances them by construction is not designed yet.
+* Sign-off's port skew failed on run R20, as above. The change that should
+  cure it has not been through sign-off.
+* Hold at sign-off was +8.0 ps on run R20, under the flow's 10 ps margin,
+  where the flow's own reading of the same database gave +10.0 ps.
+* The AXI handshake inputs: on R20 the worst paths from `m_axi_awready`,
+  `m_axi_arready` and `m_axi_wready` have +15.6, +6.3 and +2.6 ps of setup,
+  and the shared hold buffer of release 1.2 on the AW path is gone with the
+  new tree, not by a change aimed at it. No fix at the cause is made yet.
+* RC correlation: 39.6% of nets over 20 um within 10% of extracted, against
+  90% (run R20; 38.7% in R18). The miss is coupling, about half of each
+  net's capacitance, which one value per layer cannot carry. The
+  global-route WNS part passes. It stands in `signoff/pending`.
+* The power figure counts each SRAM twice: the configuration adds the
+  specification's 3 mW and 5 mW to each macro, and the abstract model's
+  clock energy comes on top. The sum is the command's, and the goal is
+  judged on it.
 
-* The flow times clock gate enables against an estimate of the gate's early
-  clock before the tree, puts the stream ports' hold delay behind the port
-  buffer, and clocks the registers that miss setup on the built tree later
-  ahead of repair (runs R10 to R12). Both clocks now meet their stage
-  margins.
-* 59 spare-cell groups (1,121 cells, 132.5 um2, 1.1% of the standard-cell
-  area) for metal-only fixes, placed by query after global placement and
-  fixed before repair (runs R14 and R15; see Celery-HSUM block
-  specification, section Spare cells).
-* The final report's grid analysis is fed at the bump sites of the sign-off
-  configuration, with the SRAM power of the limits (run R14).
-* The timing ECO repairs hold up to the flow's margin, with HB1 (run R14).
-* `make views` writes a stand-alone SDC of each mode for each corner, with
-  the port delays as plain numbers, and checks them port by port against the
-  source SDC on the final database (see the integration notes).
-* 7 threads are the Makefile's default, the count of every run since R11.
+* The outline follows 53% of the synthesized area, so the RTL changes
+  moved the die from 38,900.4 to 38,834.0 um2 (run R20). The chip keeps
+  the outline of RTL freeze, so the new base should fix it in the flow
+  settings instead. Not done yet.
 
-**The block is not signed off.** Besides the two goals above, one of the
-project's own checks misses, which the command does not judge. It stands
-in `signoff/pending` with its best figure and cause:
+Two locked limits misstate the requirements: the planned cell count is
+100,000 against about 50,000, and the lock has no port budgets for shift
+mode (the configuration gives 2 ns of the 10 ns period at every port).
 
-* RC correlation, after three attempts: 38.7% of nets over 20 um have an
-  estimated wire delay within 10% of extracted, against 90% (R18, as in
-  R15; 38.4% to 38.9% in runs R06 to R15). Guide length and layer mix match
-  the routing to within 1 to 5%. The miss is coupling, about half of each net's capacitance, which
-  follows its neighbours and which one value per layer cannot carry. The
-  global-route WNS part passes (11.7 ps).
-
-Other weaknesses stay open. The first two lie in release 1.1's base, which
-this release leaves frozen:
-
-* The AXI port registers spread 40.4 ps around their mean at SS, over the
-  plan's 30 ps (22.7 ps in R13). Run R19 traced it. The 601 port registers
-  behind the AXI clock gates set the mean, and the 17 on ungated leaves
-  (`m_axi_wvalid`, `m_axi_wlast`, `aw_loaded_q` latest) came out about
-  25 ps later than in R13, because the tree builder's latency balancing put
-  a fourth `BUFx16f` ahead of the ungated register tree. No ungated leaf
-  near them was on time, so the tree repair moved none. The fix, a buffer
-  of their own from higher in the tree with a trim, waits for the next
-  base. Sign-off's port skew passes at 50 ps. ECO 1's register is 25.2 ps
-  after the mean.
-* Hold at sign-off is +3.2 ps, on a scan shift path whose capture clock the
-  timing ECO's second round moved with a trim buffer that its hold repair
-  saw without parasitics (traced in run R17). Setup is +2.1 ps on the
-  AW path (run R14).
-* ECO 1's register joins no scan chain, since a spare flop has no scan
-  input, so the scan test covers neither it nor its five gates. Only the
-  functional test does.
-* ECO 1 is verified for the ARQOS value on every AR and its stability under
-  a stalled AR. Its effect on harmonic throughput depends on the NoC, which
-  the bench does not model, and is not measured.
-* For ECO 1, CI runs the lock, design and bench checks. Mutants and
-  coverage of the patched copy run in `make signoff`, and our metrics
-  (SLVT share, stage margins, RC correlation, floorplan) are not repeated
-  on ECO 1's database, whose cells and places are release 1.1's.
-
-The RTL is frozen at commit `4c90d37`: 75,005 synthesized cells, 9,900.6 um2
-of standard cells and 9,831 um2 of SRAM outlines, which at 53% starting
-utilization and 3:2 give a core of 236.142 x 157.41 um and a die of 240.475 x
-161.765 um (38,900.4 um2). Later RTL changes need a reason from a report, a
-review or a failing test.
+The RTL was frozen at commit `4c90d37`, with an outline of 240.475 x
+161.765 um (38,900.4 um2) from 53% starting utilization at 3:2. ECO 1 and
+the SRAM access gates are the changes since, each with its reason.
 
 ## Targets and results
 
-Figures come from run R18 unless another run is named. Release 1.1's
-database (the base and its timing ECO) came out of R18 byte for byte as in
-run R15, so its figures are R15's too. Where ECO 1's database differs, both
-are given. `runs/signoff.csv` holds the figures that R18's sign-off
-recorded for both configurations.
+Release 1.2's figures are run R18's, the new base's run R20's (a development
+run, see its record). Figures are from sign-off unless the flow is named.
 
-| target | required | measured | from |
+| target | required | release 1.2 (R18) | new base (R20) |
 |---|---|---|---|
-| `core_clk` setup at SS, 0.63 V, 100 C | 1.0 GHz, no negative slack | +2.1 ps, ECO 1 +2.0 ps (sign-off, worst of func and shift at all corners) | R18 |
-| `ctl_clk` setup | 400 MHz | +920.1 ps (flow, after the timing ECO) | R18 |
-| hold at SS, TT and FF | met | +3.2 ps in both (sign-off, a scan shift path at FF) | R18 |
-| shift mode | met | met (sign-off) | R18 |
-| placed timing before routing | within 5% of the period | +16.0 ps after placement, -8.6 ps after the tree, -16.9 ps at global route, -5.2 ps routed on two endpoints, closed by the timing ECO | R18 |
-| cells | about 50,000 | 75,005 at LANES 4 (87,752 at LANES 6), and 1,121 spare cells, of which ECO 1 uses 6 | R01, R04, R18 |
-| correlator lanes | 4 to 8 | 4 | R01 |
-| SRAMs | 13 | 12 `fakeram_256x64`, 1 `fakeram_256x128` | R18 |
-| starting utilization | 53% | 53.1% (59.7% after the timing ECO) | R18 |
-| outline | 3:2 rectangle, die area at most 38,900.5 um2 | die 240.475 x 161.765 um (38,900.4 um2), core 236.142 x 157.41 um | R18 |
-| SLVT share | at most 35% of cells | 19.2% | R18 |
-| scan | at most 16 chains, lengths within 10% | 16 chains of 775 to 776 flops, shift check passes on both databases; ECO 1's register is in no chain | R18 |
-| static IR drop | 3% per rail, fed at the bump sites | 14.5 mV on VSS: 2.07% of the 0.7 V supply that the check uses with TT power, 2.30% of 0.63 V; 13.8 mV (1.97%) on VDD; the same in both | R18 |
-| port registers (DR-7) | within 30 ps of their mean arrival (plan); 50 ps in sign-off | sign-off 41.5 ps at SS in both (pass), worst a reset synchronizer, over 649 port registers (650 with ECO 1's); the AXI port registers alone spread 40.4 ps around their mean at SS, over the plan's 30 ps (22.7 ps in R13; cause in R19), ECO 1's register at +25.2 ps | R18, R19 |
-| clock-pin slew | at most 60 ps at TT | 52.4 ps in both; 13.5 ps at SS at ECO 1's register (flow) | R18 |
-| RC correlation | 90% of nets within 10%; global-route WNS within 20 ps | 38.7% of 6,202 nets (miss); 11.7 ps | R18 |
-| stage margins | each stage within its margin | met on both clocks: `core_clk` lost 37.7, 43.2, -10.3 and -11.7 ps, `ctl_clk` 58.9, 38.5, -1.1 and -3.1 ps, against 100, 70, 30 and 20 | R18 |
-| DRC, LVS | clean | 0 router markers, 0 DRC markers beyond stock, LVS passes, on both databases | R18 |
-| power | (report) | 95.9 mW at TT in both (estimate, typical-only SRAM model) | R18 |
-| correlator efficiency | at least 95% | 98.4% | bench `workload` |
-| harmonic efficiency | at least 95% | 97.2% | bench `workload` |
-| bench, coverage, mutants, equivalence, gate simulation | pass | pass on both (two mutant survivors explained in the review table) | R18 |
-| ECO 1 metal only | no cell added, removed, moved or resized; base layers, ports, pins and clock tree kept | frozen table passes (the new register the one exception in the tree); goals open as faults of the figures, own stand-in check passes | R18 |
-| clean rebuild | a clean checkout gives the same block | R18 rebuilt R15's databases and R17's ECO 1 from an empty `build/`, byte for byte | R18 |
+| `core_clk` setup at SS, 0.63 V, 100 C | 1.0 GHz, no negative slack | +2.1 ps, ECO 1 +2.0 ps | +1.0 ps |
+| `ctl_clk` setup | 400 MHz | +920.1 ps (flow) | +924.6 ps (flow) |
+| hold at SS, TT and FF | met; the flow keeps 10 ps | +3.2 ps | +8.0 ps |
+| shift mode | met | met | met |
+| cells | about 50,000 | 75,005 synthesized, 1,121 spare | 74,712 synthesized |
+| SRAMs | 13 | 13 | 13 |
+| outline | die area at most 38,900.5 um2 | 38,900.4 um2 | 38,834.0 um2, since the core follows 53% of the new netlist's area |
+| starting utilization | 53% | 53.1% | 53.1% |
+| SLVT share | at most 35% | 19.2% | 18.1% |
+| scan | at most 16 chains within 10% | 16 of 775 to 776; ECO 1's register in none | 16 of 775 to 776, ARQOS register included |
+| static IR drop | 3% per rail | 2.07% | 1.24% |
+| port skew (sign-off) | 50 ps | 41.5 ps | 59.0 ps (fail) |
+| AXI port registers (DR-7) | within 30 ps of their mean | 40.4 ps | 36.3 ps (base database) |
+| power at TT, `workload` | at most 90 mW (goal) | 95.9 mW | 63.5 mW (estimate, abstract SRAM model) |
+| stage margins | within each stage's margin | met | met |
+| RC correlation | 90% within 10%; global-route WNS within 20 ps | 38.7%; 11.7 ps | 39.6%; 0.5 ps |
+| DRC, LVS | clean | clean | clean |
+| correlator, harmonic efficiency | at least 95% | 98.4%, 97.2% | 98.4%, 97.2% |
+| bench, mutants, coverage, equivalence, gate simulation, faults | pass | pass | pass |
 
 ## Layout of the repository
 
@@ -180,12 +138,11 @@ recorded for both configurations.
 | `sim/` | behavioural models of the two SRAM macros, for our own simulations |
 | `tb/` | the self-checking top-level bench `celery_hsum_tb` |
 | `model/` | the Python reference model and the case generator |
-| `tests/` | model tests, and `tests/cases/` with the generated bench cases (ECO 1's read ranges in `tests/cases/eco1/`) |
-| `eco/` | ECO 1's patches to the RTL and testbench, its design file and the make fragment that applies them |
+| `tests/` | model tests, and `tests/cases/` with the generated bench cases (the read ranges in `tests/cases/eco1/`) and the sign-off faults |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | OpenROAD-flow-scripts settings, the platform set-up and the hook scripts |
-| `scripts/` | our own checks: floorplan targets, scan shift, four-state reset, SLVT share, stage margins, RC correlation and its breakdown, the platform against the kit, the hand-off views, and the comparison and picture of an ECO; the AXI port-register arrival report |
-| `signoff/` | the sign-off configurations of release 1.1's database and of ECO 1, the locked limits and the pending list |
+| `scripts/` | our own checks: floorplan targets, scan shift, four-state reset, SLVT share, stage margins, RC correlation and its breakdown, the platform against the kit, the hand-off views; reports of AXI port-register arrivals and of power; the comparison and picture of a metal ECO |
+| `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, review table, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 
@@ -205,29 +162,23 @@ make ci
 
 This is what `.ci/run` calls. It runs the model tests,
 `signoff run signoff/celery_hsum.toml --only lock,design,bench,mutants,coverage`,
-the same for ECO 1 with `--only lock,design,bench` on the patched copy
-(`make eco1-sources`), the flow through global placement (with the platform
-compared against the kit), `signoff run --early` on the placed database and
-`scripts/check_floorplan.tcl` on it. On a clean checkout of `db15569`,
-with an empty `HOME`, `.ci/run` took 14 minutes 33 seconds on this machine
-(7 threads), with run R18 beside it.
+the flow through global placement (with the platform compared against the
+kit), `signoff run --early` on the placed database and
+`scripts/check_floorplan.tcl` on it.
 
 Every stage and check runs on `NUM_CORES` threads, 7 by default, which is
 the count of every run recorded since R11. Runs with the same inputs and
 thread count have given the same databases (R12 and R13, R15 and R18).
 
 Stage targets are `make platform`, `synth`, `floorplan`, `place`, `cts`,
-`grt`, `route`, `final`, `eco`, `eco1`, `views` and `signoff`; each stage
-redoes only when the content of its inputs changes. `make eco1` synthesizes
-the patched RTL for equivalence, makes ECO 1 on the timing ECO's database,
-and writes `eco1_routes.txt` and a picture of the ECO's region into its
-reports (`make eco1-report`). `make signoff` runs the sign-off command on
-release 1.1's database and then our own checks (`scripts/scan_shift_check`,
-`scripts/reset_xcheck`, `make metrics`), and then the command, the scan
-shift and reset checks and `flow/report_eco1.tcl` on ECO 1's database.
-`make signoff SIGNOFF_ARGS=--record` also writes both configurations' rows
-of `runs/signoff.csv`. Each check leaves its result in `build/`, the
-command's as its verdict word (PASS, OPEN or FAIL), and `make signoff`
-fails unless every result is PASS. `make views` writes the hand-off views of ECO 1
-(`VIEW_VARIANT=eco` gives release 1.1's). `build/` holds every result and
-is never committed.
+`grt`, `route`, `final`, `eco`, `views` and `signoff`; each stage redoes
+only when the content of its inputs changes. `make signoff` runs the
+sign-off command on the timing ECO's database and then our own checks: the
+flow's margins on the last extraction, `scripts/scan_shift_check`,
+`scripts/reset_xcheck` and `make metrics`. `make signoff
+SIGNOFF_ARGS=--record` also writes the configuration's rows of
+`runs/signoff.csv`. Each check leaves its result in `build/`, the command's
+as its verdict word (PASS, OPEN or FAIL), and `make signoff` fails unless
+every result is PASS. `make views` writes the hand-off views of the timing
+ECO's database, and `make power-breakdown` the power report of the last
+sign-off run. `build/` holds every result and is never committed.
