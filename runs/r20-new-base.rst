@@ -181,6 +181,13 @@ Each trial reran the tree stage on a copy of R20's placed database.
      - 43.0 ps (``m_axi_rready``, 36 um from the others, at +43.0 ps; the rest +15.8 to +20.0 ps)
      - +4.7 ps, -16.7 ps
      - not kept
+   * - The four AXI port gates, and a head buffer for the 17 ungated AXI port
+       registers, on one net for the tree builder
+     - not measured; the tree stage's port registers arrived at 426 to 563
+       ps, mean 442 ps
+     - -125.5 ps before repair, stopped
+     - not kept: the tree builder built that net as the deepest branch and
+       delayed every other branch to it (70 delay buffers against 39)
    * - ``-balance_levels`` for the tree builder
      - none: the tool reports the option obsolete (CTS-0132)
      - stopped
