@@ -207,7 +207,7 @@ Each trial reran the tree stage on a copy of R20's placed database.
      - -1.1 ps, +1.2 ps (56 hold cells)
      - kept (commit ``00663c4``); run R21 takes it to sign-off
 
-In the last trial the ``core_clk`` registers spread 90.8 ps at SS after the
+In the kept trial the ``core_clk`` registers spread 90.8 ps at SS after the
 tree, against 100.1 ps in R20, and the hold repair needed 56 delay cells
 against 149.
 
@@ -217,3 +217,15 @@ them from +19 to +33 ps after the port mean down to +16 to +20 ps. The
 late. The 40 registers behind the AR clock gate also arrive 20 to 24 ps
 after the port mean, on a gated branch. The AXI port registers therefore
 are not yet one structure balanced by construction, and the fix is open.
+
+A further set of trials, on the same placement with the kept tree stage,
+took the four AXI gates off the tree and hung them after it on one net of
+their own, with its root on a tree net chosen from the measured arrivals
+and the AR and AW gates behind a second BUFx16f, because the tree builder
+puts two buffer levels under those gates and three under the others. The
+AXI port registers then lay within 17.3 ps of their mean after the tree,
+but 17 read-data capture registers stayed 3.2 ps short of hold at FF after
+77 delay cells, routing was not tried, and the tap still comes from
+measured arrivals. A second ``clock_tree_synthesis`` in the same session
+stops with CTS-0065, and all four gates on one parent net gave 37.9 ps.
+None of this is in the flow.

@@ -9,7 +9,7 @@ harmonics of every fundamental and reports the sums over threshold on its
 candidate stream. It is one flat block in ASAP7, built with
 OpenROAD-flow-scripts for 1.0 GHz at SS, 0.63 V and 100 C.
 
-![Routed layout of run R18 (release 1.2), cells coloured by unit, with a key to the units, the AXI and ctl_clk bands, the SRAM roles, the spare-cell groups and the pin groups](runs/images/r18-final.png)
+![Routed layout of run R21 (the new base after its timing ECO), cells coloured by unit, with a key to the units, the AXI and ctl_clk bands, the SRAM roles, the spare-cell groups and the pin groups](runs/images/r21-final.png)
 
 ## Releases
 
@@ -61,26 +61,32 @@ from it. The changes so far:
 * In the tree stage each SRAM's access gate takes the place of a clock
   buffer level above its nearest leaf. In run R20 the gates hung two levels
   up beside their SRAMs and loaded one tree net, and sign-off's port skew
-  failed (59 ps against 50). The present hang point was tried on R20's
-  placement through the tree stage, where the AXI port registers spread
-  24.8 ps and the hold repair needed 56 delay cells instead of 149.
+  failed (59 ps against 50). Run R21, with the present hang point and the
+  three-round ECO on R20's placement, passes port skew (41.6 ps), ends the
+  AXI port registers within 29.6 ps of their mean and has +10.0 ps of hold
+  at sign-off, the flow's margin.
 
-**Nothing on main is signed off.** Open items, with their runs:
+**Nothing on main is signed off.** Run R21's sign-off fails on setup (-0.6
+ps on one endpoint) and on the record (the power moved). Open items, with
+their runs:
 
-* AXI port registers within 30 ps of their mean (DR-7): 36.3 ps on R20's
-  base database, 24.8 ps after the tree with the present hang point. The
-  late ones are the 17 on ungated leaves of the register tree and the 40
-  behind the AR clock gate. A branch of their own for the 17 was tried on
-  R20's placement and ended at 43.0 ps (run R20). A clock structure that
-  balances them by construction is not designed yet.
-* Sign-off's port skew failed on run R20, as above. The change that should
-  cure it has not been through sign-off.
-* Hold at sign-off was +8.0 ps on run R20, under the flow's 10 ps margin,
-  where the flow's own reading of the same database gave +10.0 ps.
-* The AXI handshake inputs: on R20 the worst paths from `m_axi_awready`,
-  `m_axi_arready` and `m_axi_wready` have +15.6, +6.3 and +2.6 ps of setup,
-  and the shared hold buffer of release 1.2 on the AW path is gone with the
-  new tree, not by a change aimed at it. No fix at the cause is made yet.
+* The AXI handshake inputs. R21's one failing endpoint runs from
+  `m_axi_arready` through a hold cell on the input's stem (35.8 ps) to the
+  AR request counter, a port register on a late ungated leaf. This is the
+  cost that release 1.2 had on `m_axi_awready`. No fix at the cause is made
+  yet. A change of the AW and W channels that lets the ready inputs reach
+  only their valid registers was traced and passes the bench with the same
+  efficiencies, but it changes the AXI behaviour of review finding DR-1
+  and has not been reviewed or built.
+* AXI port registers within 30 ps of their mean (DR-7): 29.6 ps in R21, but
+  through the tree builder's choices, not a structure that balances them.
+  The late ones are the 17 on ungated leaves and the 40 behind the AR
+  clock gate, which the tree builder gave one delay buffer more than the
+  other AXI gates. Trials of a structure are in run R20's record, the best
+  at 17.3 ps after the tree with hold left 3.2 ps short; none is in the
+  flow.
+* The sign-off record still holds release 1.2's figures, and its power row
+  fails until the next recorded run.
 * RC correlation: 39.6% of nets over 20 um within 10% of extracted, against
   90% (run R20; 38.7% in R18). The miss is coupling, about half of each
   net's capacitance, which one value per layer cannot carry. The
@@ -89,11 +95,13 @@ from it. The changes so far:
   specification's 3 mW and 5 mW to each macro, and the abstract model's
   clock energy comes on top. The sum is the command's, and the goal is
   judged on it.
-
 * The outline follows 53% of the synthesized area, so the RTL changes
   moved the die from 38,900.4 to 38,834.0 um2 (run R20). The chip keeps
   the outline of RTL freeze, so the new base should fix it in the flow
   settings instead. Not done yet.
+* Runs R20 and R21 placed with the flow SDC's earlier estimate for the
+  access gates (-25 ps); the committed -100 ps has been through CI's
+  placement only.
 
 Two locked limits misstate the requirements: the planned cell count is
 100,000 against about 50,000, and the lock has no port budgets for shift
@@ -105,27 +113,28 @@ the SRAM access gates are the changes since, each with its reason.
 
 ## Targets and results
 
-Release 1.2's figures are run R18's, the new base's run R20's (a development
-run, see its record). Figures are from sign-off unless the flow is named.
+Release 1.2's figures are run R18's and the new base's are run R21's, with
+run R20's where R21 did not repeat a check (both are development runs, see
+their records). Figures are from sign-off unless the flow is named.
 
-| target | required | release 1.2 (R18) | new base (R20) |
+| target | required | release 1.2 (R18) | new base (R21) |
 |---|---|---|---|
-| `core_clk` setup at SS, 0.63 V, 100 C | 1.0 GHz, no negative slack | +2.1 ps, ECO 1 +2.0 ps | +1.0 ps |
-| `ctl_clk` setup | 400 MHz | +920.1 ps (flow) | +924.6 ps (flow) |
-| hold at SS, TT and FF | met; the flow keeps 10 ps | +3.2 ps | +8.0 ps |
+| `core_clk` setup at SS, 0.63 V, 100 C | 1.0 GHz, no negative slack | +2.1 ps, ECO 1 +2.0 ps | -0.6 ps on one endpoint (fail) |
+| `ctl_clk` setup | 400 MHz | +920.1 ps (flow) | +924.6 ps (flow, R20) |
+| hold at SS, TT and FF | met; the flow keeps 10 ps | +3.2 ps | +10.0 ps |
 | shift mode | met | met | met |
-| cells | about 50,000 | 75,005 synthesized, 1,121 spare | 74,712 synthesized |
+| cells | about 50,000 | 75,005 synthesized, 1,121 spare | 74,712 synthesized, 1,121 spare |
 | SRAMs | 13 | 13 | 13 |
 | outline | die area at most 38,900.5 um2 | 38,900.4 um2 | 38,834.0 um2, since the core follows 53% of the new netlist's area |
 | starting utilization | 53% | 53.1% | 53.1% |
-| SLVT share | at most 35% | 19.2% | 18.1% |
-| scan | at most 16 chains within 10% | 16 of 775 to 776; ECO 1's register in none | 16 of 775 to 776, ARQOS register included |
+| SLVT share | at most 35% | 19.2% | 18.1% (R20) |
+| scan | at most 16 chains within 10% | 16 of 775 to 776; ECO 1's register in none | 16 of 775 to 776, ARQOS register included (R20) |
 | static IR drop | 3% per rail | 2.07% | 1.24% |
-| port skew (sign-off) | 50 ps | 41.5 ps | 59.0 ps (fail) |
-| AXI port registers (DR-7) | within 30 ps of their mean | 40.4 ps | 36.3 ps (base database) |
+| port skew (sign-off) | 50 ps | 41.5 ps | 41.6 ps (59.0 ps in R20) |
+| AXI port registers (DR-7) | within 30 ps of their mean | 40.4 ps | 29.6 ps |
 | power at TT, `workload` | at most 90 mW (goal) | 95.9 mW | 63.5 mW (estimate, abstract SRAM model) |
-| stage margins | within each stage's margin | met | met |
-| RC correlation | 90% within 10%; global-route WNS within 20 ps | 38.7%; 11.7 ps | 39.6%; 0.5 ps |
+| stage margins | within each stage's margin | met | met (R20) |
+| RC correlation | 90% within 10%; global-route WNS within 20 ps | 38.7%; 11.7 ps | 39.6%; 0.5 ps (R20) |
 | DRC, LVS | clean | clean | clean |
 | correlator, harmonic efficiency | at least 95% | 98.4%, 97.2% | 98.4%, 97.2% |
 | bench, mutants, coverage, equivalence, gate simulation, faults | pass | pass | pass |
