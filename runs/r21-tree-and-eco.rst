@@ -89,5 +89,8 @@ Our checks
 ----------
 
 The flow's margins on the last extraction pass (``make signoff``'s new
-``eco_margins`` result). Scan shift, four-state reset and the metrics are
-as listed in ``runs/index.rst``.
+``eco_margins`` result). Scan shift (16 chains) and the four-state reset
+pass. SLVT share is 18.1% of 85,263 cells, and the stage margins pass on
+both clocks (``core_clk`` lost 36.5, 45.7, -26.2 and 3.4 ps). RC
+correlation misses as before, 38.2% of 6,348 nets within 10%, with the
+global-route WNS within 3.4 ps. The floorplan and scan targets pass.

@@ -87,8 +87,8 @@ their runs:
   flow.
 * The sign-off record still holds release 1.2's figures, and its power row
   fails until the next recorded run.
-* RC correlation: 39.6% of nets over 20 um within 10% of extracted, against
-  90% (run R20; 38.7% in R18). The miss is coupling, about half of each
+* RC correlation: 38.2% of nets over 20 um within 10% of extracted, against
+  90% (run R21; 38.7% in R18). The miss is coupling, about half of each
   net's capacitance, which one value per layer cannot carry. The
   global-route WNS part passes. It stands in `signoff/pending`.
 * The power figure counts each SRAM twice: the configuration adds the
@@ -113,28 +113,28 @@ the SRAM access gates are the changes since, each with its reason.
 
 ## Targets and results
 
-Release 1.2's figures are run R18's and the new base's are run R21's, with
-run R20's where R21 did not repeat a check (both are development runs, see
-their records). Figures are from sign-off unless the flow is named.
+Release 1.2's figures are run R18's and the new base's are run R21's, a
+development run on R20's placement (see their records). Figures are from
+sign-off unless the flow is named.
 
 | target | required | release 1.2 (R18) | new base (R21) |
 |---|---|---|---|
 | `core_clk` setup at SS, 0.63 V, 100 C | 1.0 GHz, no negative slack | +2.1 ps, ECO 1 +2.0 ps | -0.6 ps on one endpoint (fail) |
-| `ctl_clk` setup | 400 MHz | +920.1 ps (flow) | +924.6 ps (flow, R20) |
+| `ctl_clk` setup | 400 MHz | +920.1 ps (flow) | +920.0 ps (flow) |
 | hold at SS, TT and FF | met; the flow keeps 10 ps | +3.2 ps | +10.0 ps |
 | shift mode | met | met | met |
 | cells | about 50,000 | 75,005 synthesized, 1,121 spare | 74,712 synthesized, 1,121 spare |
 | SRAMs | 13 | 13 | 13 |
 | outline | die area at most 38,900.5 um2 | 38,900.4 um2 | 38,834.0 um2, since the core follows 53% of the new netlist's area |
 | starting utilization | 53% | 53.1% | 53.1% |
-| SLVT share | at most 35% | 19.2% | 18.1% (R20) |
-| scan | at most 16 chains within 10% | 16 of 775 to 776; ECO 1's register in none | 16 of 775 to 776, ARQOS register included (R20) |
+| SLVT share | at most 35% | 19.2% | 18.1% |
+| scan | at most 16 chains within 10% | 16 of 775 to 776; ECO 1's register in none | 16 of 775 to 776, ARQOS register included; shift check passes |
 | static IR drop | 3% per rail | 2.07% | 1.24% |
 | port skew (sign-off) | 50 ps | 41.5 ps | 41.6 ps (59.0 ps in R20) |
 | AXI port registers (DR-7) | within 30 ps of their mean | 40.4 ps | 29.6 ps |
 | power at TT, `workload` | at most 90 mW (goal) | 95.9 mW | 63.5 mW (estimate, abstract SRAM model) |
-| stage margins | within each stage's margin | met | met (R20) |
-| RC correlation | 90% within 10%; global-route WNS within 20 ps | 38.7%; 11.7 ps | 39.6%; 0.5 ps (R20) |
+| stage margins | within each stage's margin | met | met: `core_clk` lost 36.5, 45.7, -26.2 and 3.4 ps against 100, 70, 30 and 20 |
+| RC correlation | 90% within 10%; global-route WNS within 20 ps | 38.7%; 11.7 ps | 38.2% (miss); 3.4 ps |
 | DRC, LVS | clean | clean | clean |
 | correlator, harmonic efficiency | at least 95% | 98.4%, 97.2% | 98.4%, 97.2% |
 | bench, mutants, coverage, equivalence, gate simulation, faults | pass | pass | pass |
