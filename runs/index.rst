@@ -200,7 +200,7 @@ record of each run that decided something is beside this table.
    * - `R21 <r21-tree-and-eco.rst>`__
      - R20's placement with the tree stage of ``00663c4`` and the timing ECO of ``feb558a``
      - GDS, timing ECO, whole sign-off (FAIL: setup -0.6 ps on one endpoint, record)
-     - -0.6 (sign-off) / as R20
+     - -0.6 (sign-off) / +920.0 (flow)
      - -0.6
      - +10.0 (sign-off, FF)
      - 0 (global route)
