@@ -30,7 +30,8 @@ the locked files of its time. Release 1.2 is `7a208e1` (run R18), release
 1.1 `98b0480` (runs R15 and R16) and release 1.0 `75fc25e` (run R09, whose
 Makefile default is 8 threads). Their `lock` item compares the checkout with
 the locked files of their time. Today's locked files hold ECO 1's bench, so
-against them that item fails at all three commits.
+against them `signoff lock` fails at all three commits, on the two bench
+files `tb/axi_memory.sv` and `tb/celery_hsum_tb.sv`.
 
 ## Work after release 1.2
 
