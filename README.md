@@ -174,7 +174,9 @@ This is what `.ci/run` calls. It runs the model tests,
 `signoff run signoff/celery_hsum.toml --only lock,design,bench,mutants,coverage`,
 the flow through global placement (with the platform compared against the
 kit), `signoff run --early` on the placed database and
-`scripts/check_floorplan.tcl` on it.
+`scripts/check_floorplan.tcl` on it. On a clean checkout of `e23b8ca`,
+with an empty `HOME`, `.ci/run` took 14 minutes on this machine (7
+threads).
 
 Every stage and check runs on `NUM_CORES` threads, 7 by default, which is
 the count of every run recorded since R11. Runs with the same inputs and
