@@ -29,9 +29,10 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
 # Floorplan
-export CORE_UTILIZATION = 53
-export CORE_ASPECT_RATIO = 0.6667
-export CORE_MARGIN = 2.16
+# The outline of the RTL freeze: 53% starting utilization of the frozen netlist at a 3:2 core,
+# 583 rows of 4,373 sites inside a margin of 2.16 um. It no longer follows each synthesis.
+export DIE_AREA = 0 0 240.475 161.765
+export CORE_AREA = 2.16 2.16 238.302 159.57
 export CTL_BAND_WIDTH = 12
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08

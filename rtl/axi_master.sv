@@ -1,8 +1,8 @@
 // AXI4 master: read issue and R routing, plane write launch, B count and first-error capture.
 // Each read request leaves a tag (tile burst or strip bank) in a FIFO that routes the returning beats
 // in order, and rready is a flop decided one beat ahead from the first three tags and a credit per
-// destination that counts beats in the capture, transport and staging registers. arready, awready
-// and wready drive their channel's pin-register enables in the same cycle.
+// destination that counts beats in the capture, transport and staging registers. arready reaches
+// only the AR pin registers' load select and two flops, and awready and wready only their valid flops.
 module axi_master (
   input  logic         clk,
   input  logic         rst,
@@ -87,6 +87,9 @@ module axi_master (
 
   // read request queue
   logic [1:0]  request_count_q;
+  logic [1:0]  request_count;
+  logic        request_popped_q;
+  logic        request_read;
   logic        request_write_q;
   logic        request_read_q;
   logic [39:5] request_addr_q [2];
@@ -98,10 +101,15 @@ module axi_master (
   logic        ar_pop;
 
   assign outstanding_after = {1'b0, outstanding_q} + {5'd0, read_len} + 9'd1;
-  assign read_ready = (request_count_q != 2'd2) && (outstanding_after <= 9'd128);
+  // The queue takes each pop a cycle late (request_popped_q), so that arready, which arrives late
+  // in its cycle, stays out of the count's add and the read pointer: request_count and
+  // request_read are the queue as it stands after the last cycle's pop.
+  assign request_count = request_count_q - {1'b0, request_popped_q};
+  assign request_read = request_read_q ^ request_popped_q;
+  assign read_ready = (request_count != 2'd2) && (outstanding_after <= 9'd128);
   assign read_push = read_valid && read_ready;
   assign ar_load = !m_axi_arvalid || m_axi_arready;
-  assign ar_pop = ar_load && (request_count_q != 2'd0);
+  assign ar_pop = ar_load && (request_count != 2'd0);
 
   for (genvar entry = 0; entry < 2; entry++) begin : request
     logic        request_clk;
@@ -127,28 +135,28 @@ module axi_master (
   always_ff @(posedge clk) begin
     if (rst) begin
       request_count_q <= 2'd0;
+      request_popped_q <= 1'b0;
       request_write_q <= 1'b0;
       request_read_q <= 1'b0;
     end else begin
-      request_count_q <= request_count_q + {1'b0, read_push} - {1'b0, ar_pop};
+      request_count_q <= request_count + {1'b0, read_push};
+      request_popped_q <= ar_pop;
       if (read_push) begin
         request_write_q <= !request_write_q;
       end
-      if (ar_pop) begin
-        request_read_q <= !request_read_q;
-      end
+      request_read_q <= request_read;
     end
   end
 
   // read address pin registers
-  // The ready pins arrive late in the cycle and a clock gate's enable is due before its own,
-  // early, clock edge, so each channel's gate opens on a request alone and the ready pin
-  // selects between the new request and the held one.
+  // arready arrives late in the cycle and a clock gate's enable is due before its own, early,
+  // clock edge, so the gate opens on a queued request alone and arready selects between the
+  // new request and the held one.
   logic ar_clk;
 
   clock_gate ar_gate (
     .clk       (clk),
-    .enable    ((request_count_q != 2'd0) || rst),
+    .enable    ((request_count != 2'd0) || rst),
     .scan_en   (scan_en),
     .gated_clk (ar_clk)
   );
@@ -159,8 +167,8 @@ module axi_master (
       m_axi_arlen <= 8'd0;
       m_axi_arqos <= 4'd0;
     end else if (ar_load) begin
-      m_axi_araddr <= {request_addr_q[request_read_q], 5'd0};
-      m_axi_arlen <= {4'd0, request_len_q[request_read_q]};
+      m_axi_araddr <= {request_addr_q[request_read], 5'd0};
+      m_axi_arlen <= {4'd0, request_len_q[request_read]};
       m_axi_arqos <= {job_harm, 3'b000};
     end
   end
@@ -169,7 +177,7 @@ module axi_master (
     if (rst) begin
       m_axi_arvalid <= 1'b0;
     end else if (ar_load) begin
-      m_axi_arvalid <= (request_count_q != 2'd0);
+      m_axi_arvalid <= (request_count != 2'd0);
     end
   end
 
@@ -481,13 +489,16 @@ module axi_master (
   end
 
   // write address pin registers
+  // The AW and W pin registers load only while empty, so awready and wready reach nothing but
+  // their valid flops. The packer idles for at least a cycle after each handshake, which hides
+  // the empty cycle while the bridge is ready.
   logic aw_clk;
 
-  assign aw_ready = !m_axi_awvalid || m_axi_awready;
+  assign aw_ready = !m_axi_awvalid;
 
   clock_gate aw_gate (
     .clk       (clk),
-    .enable    (aw_valid || rst),
+    .enable    ((aw_valid && aw_ready) || rst),
     .scan_en   (scan_en),
     .gated_clk (aw_clk)
   );
@@ -496,7 +507,7 @@ module axi_master (
     if (rst) begin
       m_axi_awaddr <= 40'd0;
       m_axi_awlen <= 8'd0;
-    end else if (aw_ready) begin
+    end else begin
       m_axi_awaddr <= aw_addr;
       m_axi_awlen <= aw_len;
     end
@@ -507,25 +518,25 @@ module axi_master (
       m_axi_awvalid <= 1'b0;
     end else if (aw_ready) begin
       m_axi_awvalid <= aw_valid;
+    end else if (m_axi_awready) begin
+      m_axi_awvalid <= 1'b0;
     end
   end
 
   // write data pin registers
   logic w_clk;
 
-  assign w_ready = !m_axi_wvalid || m_axi_wready;
+  assign w_ready = !m_axi_wvalid;
 
   clock_gate w_gate (
     .clk       (clk),
-    .enable    (w_valid),
+    .enable    (w_valid && w_ready),
     .scan_en   (scan_en),
     .gated_clk (w_clk)
   );
 
   always_ff @(posedge w_clk) begin
-    if (w_ready) begin
-      m_axi_wdata <= w_data;
-    end
+    m_axi_wdata <= w_data;
   end
 
   always_ff @(posedge clk) begin
@@ -535,12 +546,14 @@ module axi_master (
     end else if (w_ready) begin
       m_axi_wvalid <= w_valid;
       m_axi_wlast <= w_last;
+    end else if (m_axi_wready) begin
+      m_axi_wvalid <= 1'b0;
     end
   end
 
   // B capture and count
-  // The count takes each AW load a cycle late, so that awready, which arrives late in its cycle,
-  // reaches only the pin registers' load enables and not the 12-bit add.
+  // The count takes each AW load a cycle late, which keeps the packer's request logic out of the
+  // 12-bit add.
   logic [11:0] writes_pending_q;
   logic        aw_loaded_q;
 

@@ -40,12 +40,20 @@ set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 # Core aspect 3:2
 set aspect [expr {double([$core dx]) / [$core dy]}]
 result [expr {abs($aspect - 1.5) <= 0.015}] core_aspect [format "width/height %.3f, target 1.500 +/- 0.015" $aspect]
-result [expr {abs([setting CORE_ASPECT_RATIO] - 2.0 / 3.0) <= 0.001}] aspect_setting "CORE_ASPECT_RATIO [setting CORE_ASPECT_RATIO]"
+
+# The frozen outline: die and core as the flow settings give them
+set frozen_die {0 0 240475 161765}
+set frozen_core {2160 2160 238302 159570}
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+result [expr {$die_box eq $frozen_die}] outline "die $die_box, frozen $frozen_die (database units)"
+result [expr {$core_box eq $frozen_core}] core_outline "core $core_box, frozen $frozen_core (database units)"
+result [expr {[setting DIE_AREA] eq "0 0 240.475 161.765" && [setting CORE_AREA] eq "2.16 2.16 238.302 159.57"}] outline_setting \
+    "DIE_AREA [setting DIE_AREA], CORE_AREA [setting CORE_AREA]"
 
 # Starting utilization: synthesized cells and SRAMs over the core
 set utilization_target 53.0
 set utilization_tolerance 1.0
-result [expr {[setting CORE_UTILIZATION] == $utilization_target}] utilization_setting "CORE_UTILIZATION [setting CORE_UTILIZATION], target $utilization_target"
 set synthesized [odb::dbDatabase_create]
 odb::read_db $synthesized $results/1_synth.odb
 set start_area 0.0
