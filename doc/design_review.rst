@@ -28,9 +28,11 @@ by the plusarg that selects them.
        twice. Then 145 beats return for 144 tags and every later beat goes
        to the wrong bank. On W a beat repeats and ``wlast`` moves
      - serious
-     - ``arready``, ``awready`` and ``wready`` drive their channel's load
-       enables in the same cycle, within a 290 ps budget. Only outputs and
-       data inputs are registered at the pin
+     - The ready inputs act in the same cycle, within a 290 ps budget.
+       ``arready`` drives the AR registers' load select, ``arvalid`` and the
+       read queue's pop flop, and ``awready`` and ``wready`` only their valid
+       flops, since the AW and W registers load only while empty. Only
+       outputs and data inputs are registered at the pin
      - Bench run ``ready``
    * - DR-2
      - A 16-beat tile burst returns back to back into a staging register

@@ -121,7 +121,8 @@ into a register.
    * - ``m_axi_arready``
      - in
      - 1
-     - AR ready. Acts on the AR registers in the same cycle
+     - AR ready. Selects the AR registers' next request and clears or sets
+       ``m_axi_arvalid`` in the same cycle. A request can leave every cycle
    * - ``m_axi_awid``
      - out
      - 4
@@ -165,7 +166,8 @@ into a register.
    * - ``m_axi_awready``
      - in
      - 1
-     - AW ready. Acts on the AW registers in the same cycle
+     - AW ready. Clears ``m_axi_awvalid`` in the same cycle. The AW
+       registers load only while ``m_axi_awvalid`` is low
    * - ``m_axi_wdata``
      - out
      - 256
@@ -185,7 +187,9 @@ into a register.
    * - ``m_axi_wready``
      - in
      - 1
-     - W ready. Acts on the W registers in the same cycle
+     - W ready. Clears ``m_axi_wvalid`` in the same cycle. The W registers
+       load only while ``m_axi_wvalid`` is low, so W beats leave at most
+       every other cycle
    * - ``m_axi_rid``
      - in
      - 4

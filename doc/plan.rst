@@ -1101,15 +1101,20 @@ in both directions, which leaves 350 ps on our side.
      - 1,225 ps less clock to output
 
 The ready inputs are the one exception to registering every input at its
-pin. ``m_axi_arready``, ``m_axi_awready`` and ``m_axi_wready`` drive the load
-enables of their own channel's output registers in the same cycle, because a
-pin register would let a request be accepted twice. Those load enables are
-all that a ready input reaches within the cycle. Each channel's clock gate
-opens on a waiting request alone, and the ready input then selects between
-the new request and the held one at the registers' inputs. State that
-counts the handshakes, such as the outstanding-write counter, takes them a
-cycle later. The W registers are placed around the ``wready`` pin for the
-same reason. There is no path from an input to an output.
+pin. A pin register would let a request be accepted twice, so each ready
+input acts in the same cycle, and we keep what it reaches to a few flops.
+``m_axi_arready`` selects between the next request and the held one at the
+AR registers, and it sets ``m_axi_arvalid`` and the read queue's pop flop
+(``request_popped_q``). The queue's count and pointer take the pop from that
+flop a cycle later, and the AR registers see the queue as it stands after
+the pop, so a request can still leave in every cycle. The AW and W registers
+load only while empty, so ``m_axi_awready`` and ``m_axi_wready`` reach only
+their valid flops. That costs no bandwidth, because the plane packer leaves
+a cycle between its handshakes anyway. Each channel's clock gate opens on a
+waiting request alone. State that counts the handshakes, such as the
+outstanding-write counter, takes them a cycle later. The W registers are
+placed around the ``wready`` pin for the same reason. There is no path from
+an input to an output.
 
 The capture register must stay within a few um of its pins, so it cannot
 also drive the 225 um to the farthest strip bank and the fan-out into eleven
@@ -1227,7 +1232,10 @@ pin registers' load enables. Run R03 placed the block with that fix at
 enable, which ``m_axi_wready`` still drove: the gate's clock arrived 212 ps
 ahead of the mean. Since then the gates of the AR, AW and W pin registers
 open on a request alone and the ready pin selects hold or load at the
-registers, which the next run will confirm.
+registers. Run R21 still missed by 0.6 ps from ``m_axi_arready`` to the read
+queue's count, through a hold buffer on the input's stem that all of its
+loads shared. Now the queue takes each pop a cycle late, and the AW and W
+registers load only while empty (see `Port budgets`_).
 
 Lane accumulate
 ---------------
