@@ -33,7 +33,8 @@ by the plusarg that selects them.
        read queue's pop flop, and ``awready`` and ``wready`` only their valid
        flops, since the AW and W registers load only while empty. Only
        outputs and data inputs are registered at the pin
-     - Bench run ``ready``
+     - Bench run ``ready``. The AR queue equivalence proof
+       (``tests/test_ar_queue_equiv.py``, against the RTL before the late pop)
    * - DR-2
      - A 16-beat tile burst returns back to back into a staging register
        that takes two cycles a beat. An ``rready`` decided from the beat at
@@ -187,7 +188,7 @@ by the plusarg that selects them.
        registers on banks 7 and 8), and runs ``harm`` and ``rfull``
    * - R3-1
      - The SRAM access gates (a ``clock_gate`` in each SRAM wrapper, with
-       ``ce`` as the enable) were reviewed by someone with no part in them.
+       ``ce`` as the enable) had one review, made apart from their design.
        Hung where the clock buffers of the SRAMs had been, the wrapper's
        ICGx1 drives the 25 fF macro clock pin alone: 356.7 ps of slew at SS
        against the Liberty limit of 320 ps, and the SRAM clock 145 ps later
@@ -229,6 +230,39 @@ by the plusarg that selects them.
        gate's lead over the registers that drive its enable after the tree
        (98 ps in run R20)
      - Run R20, enable slack at the access gates after the tree
+   * - R4-1
+     - The AR queue's late pop (one review, made apart from the change):
+       once a pop empties the queue, an AR clock gate enabled from the
+       stored count would load a stale entry into the AR registers, and a
+       ``read_ready`` from the stored count would admit a third request
+     - serious
+     - The gate enable, ``read_ready`` and the AR registers' entry select
+       all use the queue as it stands after the last cycle's pop
+     - The AR queue equivalence proof (k-induction at depth 5): every output
+       outside the AW and W channels equals the RTL before the change. With
+       the gate enable or ``read_ready`` taken from the stored count, or the
+       entry select from the stored pointer, the proof fails
+   * - R4-2
+     - The AW and W registers' empty-only load: a waiting transfer could be
+       overwritten, or a payload could change while valid is high and ready
+       low
+     - serious
+     - The gate enables and the valid flops load only while valid is low,
+       and a ready clears valid
+     - Bench run ``ready``. A scratch proof of the AXI rules on the AW and W
+       channels held and failed with the old AW gate enable put back; it is
+       not in the repository
+   * - R4-3
+     - With the AW and W registers loading only while empty, a bridge that
+       waits one cycle on every W beat gets one beat every two cycles, where
+       the old base took one every cycle, and m wait cycles give one
+       transfer in m + 1 cycles
+     - minor
+     - None in the design, since the plane needs about one W beat in 16
+       cycles. The integration notes give the rate
+     - A simulation of both RTL versions against a bridge with 0 to 3 wait
+       cycles (AW 399 and 299 transfers in 1,200 cycles at 2 wait cycles,
+       old and new); not in the repository
 
 Verification notes
 ==================

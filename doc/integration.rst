@@ -74,6 +74,14 @@ No burst crosses a 4 KB boundary. The bridge has four duties toward it.
 * It keeps the memory latency at the pins within 220 cycles at the harmonic
   rate, which the 128 outstanding reads cover.
 
+The AW and W pin registers load only while their valid is low, so every AW
+or W transfer holds its channel for at least two cycles. A bridge that
+takes m wait cycles on a transfer therefore sees one every m + 1 cycles
+(every two cycles at m = 1), where the old base took one every two or m
+cycles, whichever was more. The plane needs about one W beat in 16 cycles,
+so this matters only beyond about 15 wait cycles. A request can still
+leave on AR in every cycle.
+
 The timing budget is split at 650 ps for the bridge and 350 ps for the block,
 in both directions, counted from the mean clock arrival at the block's port
 registers. Every AXI output comes from a register and every data input goes

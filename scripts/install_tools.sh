@@ -3,7 +3,7 @@
 set -euo pipefail
 
 missing=0
-for tool in signoff yosys openroad sta verilator iverilog klayout python3 make; do
+for tool in signoff yosys openroad sta verilator iverilog klayout sby yosys-smtbmc yices-smt2 python3 make; do
     if ! command -v "$tool" >/dev/null 2>&1; then
         echo "install_tools: $tool is not installed" >&2
         missing=1

@@ -325,7 +325,7 @@ def test_committed_cases_match_generator(tmp_path):
             stored = committed / gen_cases.ECO1 / name / file_name
             assert stored.exists(), "%s is missing, run model/gen_cases.py" % stored.relative_to(ROOT)
             assert stored.read_text() == fresh, "%s is stale, run model/gen_cases.py" % stored.relative_to(ROOT)
-    for folder, extra in ((committed, ["faults"]), (tmp_path, [])):
+    for folder, extra in ((committed, ["faults", "formal"]), (tmp_path, [])):
         assert sorted(path.name for path in folder.iterdir()) == sorted(CASE_NAMES + [gen_cases.ECO1] + extra)
         assert sorted(path.name for path in (folder / gen_cases.ECO1).iterdir()) == sorted(CASE_NAMES)
 

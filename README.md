@@ -148,7 +148,7 @@ sign-off unless the flow is named.
 | `sim/` | behavioural models of the two SRAM macros, for our own simulations |
 | `tb/` | the self-checking top-level bench `celery_hsum_tb` |
 | `model/` | the Python reference model and the case generator |
-| `tests/` | model tests, and `tests/cases/` with the generated bench cases (the read ranges in `tests/cases/eco1/`) and the sign-off faults |
+| `tests/` | model tests, the AR queue's equivalence proof (`tests/formal/`), and `tests/cases/` with the generated bench cases (the read ranges in `tests/cases/eco1/`), the sign-off faults and the proof's reference RTL |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | OpenROAD-flow-scripts settings, the platform set-up and the hook scripts |
 | `scripts/` | our own checks: floorplan targets, scan shift, four-state reset, SLVT share, stage margins, RC correlation and its breakdown, the platform against the kit, the hand-off views; reports of AXI port-register arrivals and of power; the comparison and picture of a metal ECO |
@@ -160,8 +160,9 @@ sign-off unless the flow is named.
 
 The project needs the machine's `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with its ASAP7 platform, Yosys with `read_slang`,
-OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout and Python 3 with
-pytest, and `patch`. `scripts/install_tools.sh` checks for them and
+OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, SBY with
+`yosys-smtbmc` and Yices (the AR queue's equivalence proof), and Python 3
+with pytest, and `patch`. `scripts/install_tools.sh` checks for them and
 installs pytest and `patch`.
 
 ## Test command
