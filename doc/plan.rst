@@ -904,7 +904,9 @@ rounded to whole rows of 0.27 um and sites of 0.054 um, the core is 583 rows
 of 4,373 sites, 236.142 x 157.41 um or 37,171.1 um2, for a starting
 utilization of 53.0%. The die adds a margin of 2.16 um on each side and is
 240.475 x 161.765 um, or 38,900.4 um2. This outline holds from the freeze
-on.
+on. The flow settings give the die and the core as fixed areas, so a later
+RTL change moves the starting utilization (52.8% with the AXI ready change)
+and not the outline.
 
 .. list-table::
    :header-rows: 1
