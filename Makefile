@@ -274,7 +274,7 @@ ci-flow: $(RESULTS)/3_3_place_gp.odb
 # global placement with its checks, the early sign-off run and the floorplan and scan targets
 ci:
 	python3 -m pytest -q tests
-	signoff run signoff/celery_hsum.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES)
+	signoff run signoff/celery_hsum.toml --only lock,design,bench,mutants,coverage,faults -j $(NUM_CORES)
 	$(MAKE) ci-flow
 	signoff run signoff/celery_hsum.toml --early $(RESULTS)/3_3_place_gp.odb -j $(NUM_CORES)
 	$(MAKE) check-floorplan CHECK_STAGE=3_3_place_gp
