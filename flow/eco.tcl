@@ -198,7 +198,9 @@ if {$change} {
         set other_buffers [get_lib_cells */BUF*]
         unset_dont_use $hold_cells
         set_dont_use $other_buffers
-        repair_timing -hold -hold_margin $hold_margin -setup_margin 10 -verbose
+        # Sign-off read an input's hold at FF 0.8 ps below the flow's reading of the same extraction
+        # (run R22, 9.2 against 10.0 ps), so the repair aims 2 ps above the margin that it checks.
+        repair_timing -hold -hold_margin [expr {$hold_margin + 2.0}] -setup_margin 10 -verbose
         set_dont_use $hold_cells
         unset_dont_use $other_buffers
     }
