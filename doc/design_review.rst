@@ -118,7 +118,14 @@ by the plusarg that selects them.
        36.3 ps on the base database, 24.8 ps after the tree with the
        SRAM gates' later hang point. A branch of their own for the 17
        ungated ones ended at 43.0 ps in a trial, and 40 registers behind
-       the AR clock gate are late too. Open
+       the AR clock gate are late too. Run R22, a clean build of the new
+       base, ends them within 18.8 ps of their mean on the final database
+       (33.2 ps after the tree, before the ECO's trims), and sign-off's port
+       skew is 26.0 ps. Run R23 put the four AXI gates on one clock net of
+       their own, hung on a measured tap: 17.0 ps after the tree, but its
+       sign-off failed on a cell and a net of one name and on hold at FF at
+       196 R data registers. The 30 ps is met, by trims rather than by a
+       designed structure, which stays open
    * - DR-8
      - With 96 reads outstanding and 170 cycles of latency, plus three or
        four cycles of our own registers, the refill reaches 96/174 = 0.55

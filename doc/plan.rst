@@ -575,7 +575,9 @@ own outgoing paths keep 10 ps beyond that delay. The other two repair slew,
 setup and hold and touch no clock net. A net made in a session that has
 read a SPEF has no parasitics there, so a hold repair in the same session as
 a new clock buffer saw the capture clock without its wire and left +3.2 ps
-where the margin is 10 ps (run R17). ``make signoff`` then reads the last
+where the margin is 10 ps (run R17). The ECO's hold repair aims 2 ps
+above the margin, because sign-off read an input's hold at FF 0.8 ps below
+the flow's reading of the same extraction (run R22). ``make signoff`` then reads the last
 extraction at both corners against the flow's margins (setup 0, hold 10
 ps, no slew or capacitance violation) and fails if one is missed. This is how the
 squarer paths of the power unit close, whose capture registers sit on early
@@ -1163,7 +1165,7 @@ next stage may lose. The flow repairs setup to that margin at the end of each
 stage, so the final database meets timing when every stage keeps its loss
 within the margin before it. The margins are the flow's defaults, and the
 flow applies each one to every clock. Hold is repaired to a margin of 10 ps at every stage
-that repairs hold, in the ECO with 10 ps of setup kept, because a hold
+that repairs hold (12 ps in the ECO), in the ECO with 10 ps of setup kept, because a hold
 repair at 15 ps there put delay cells on port paths that then missed setup
 once routed (runs R04 and R05). The placement margin was 50 ps until run
 R03 lost 57.4 ps from placement to the clock tree.
@@ -1317,7 +1319,8 @@ default, and everything in the second belongs to this block.
    * - Hold margin
      - ``flow/platform/config.mk``
      - 10 ps (``HOLD_SLACK_MARGIN``) wherever the flow repairs hold. The ECO
-       repairs hold to the same 10 ps and keeps 10 ps of setup.
+       repairs hold to 12 ps, keeps 10 ps of setup and is checked against
+       the 10 ps.
    * - Vt list and order
      - ``ASAP7_USE_VT`` in the block's settings (``flow/config.mk``)
      - RVT, LVT, SLVT. The first flavour gives flops, clock buffers, ties,

@@ -206,3 +206,30 @@ record of each run that decided something is beside this table.
      - 0 (global route)
      - 0 router markers, DRC passes
      - 12,118
+   * - `R22 <r22-new-base-build.rst>`__
+     - ``cb1ae86``, clean clone, empty build; signed off again at ``0faca97`` beside the locked files
+     - GDS, timing ECO, whole sign-off (FAIL on two stale pending rows and a stale fault patch; PASS at ``0faca97``)
+     - +11.6 (sign-off) / +911.2 (flow)
+     - 0
+     - +9.2 (sign-off, FF; flow +10.0)
+     - 0 (global route)
+     - 0 router markers, DRC passes
+     - 12,051
+   * - `R23 <r22-new-base-build.rst>`__
+     - ``91b8747`` (one AXI clock net), clean clone, empty build
+     - GDS, timing ECO, whole sign-off (FAIL: a cell and a net share a name; hold at FF on 196 R data registers)
+     - +6.1 (sign-off)
+     - 0
+     - -12.2 (sign-off, FF)
+     - 0 (global route)
+     - DRC passes
+     - 12,065
+   * - `R24 <r24-release-2.0.rst>`__
+     - ``f66719c`` (release 2.0), checkout beside the locked files, R22's build up to the routed database
+     - timing ECO, whole sign-off with ``--record`` and ``--release`` (SIGNOFF PASS), views; own checks fail on RC correlation only
+     - +11.7 (sign-off) / +910.9 (flow)
+     - 0
+     - +11.3 (sign-off, FF)
+     - 0 (global route)
+     - 0 router markers, DRC passes
+     - 12,085

@@ -9,9 +9,20 @@ harmonics of every fundamental and reports the sums over threshold on its
 candidate stream. It is one flat block in ASAP7, built with
 OpenROAD-flow-scripts for 1.0 GHz at SS, 0.63 V and 100 C.
 
-![Routed layout of run R21 (the new base after its timing ECO), cells coloured by unit, with a key to the units, the AXI and ctl_clk bands, the SRAM roles, the spare-cell groups and the pin groups](runs/images/r21-final.png)
+![Routed layout of release 2.0 (run R24), cells coloured by unit, with a key to the units, the AXI and ctl_clk bands, the SRAM roles, the spare-cell groups and the pin groups](runs/images/r24-release-2.0.png)
 
 ## Releases
+
+Release 2.0 is commit `f66719c`, a new base: ECO 1's read QoS in the RTL,
+the SRAM clocks gated by their access, the AXI ready inputs reaching only a
+few flops, the outline of the RTL freeze fixed in the flow settings, and a
+timing ECO whose hold repair aims above the flow margin. Run R24 gave
+SIGNOFF PASS on `signoff/celery_hsum.toml`, the 90 mW power goal
+included, with `--record` and with `--release`. Its build folder started
+from run R22's, a build of `cb1ae86` from an empty folder whose flow
+inputs equal release 2.0's up to the routed database; only the timing ECO
+and sign-off ran in R24. No build of `f66719c` itself from an empty folder
+was made.
 
 Release 1.2 is commit `7a208e1`: release 1.1's database with ECO 1 in metal.
 Run R18 built it from a clean checkout. Release 1.1's database gave SIGNOFF
@@ -24,118 +35,103 @@ keeps each spare's own name unless a run shows equivalence failing without
 the rename. The `cells_removed` row for the cut tie cell, which the netlist
 still lists, stays as it was described.
 
-Each release builds from its own commit: clone the repository, `git
-checkout` the commit, and run `make signoff` with an empty `build/`, beside
-the locked files of its time. Release 1.2 is `7a208e1` (run R18), release
-1.1 `98b0480` (runs R15 and R16) and release 1.0 `75fc25e` (run R09, whose
-Makefile default is 8 threads). Their `lock` item compares the checkout with
-the locked files of their time. Today's locked files hold ECO 1's bench, so
-against them `signoff lock` fails at all three commits, on the two bench
-files `tb/axi_memory.sv` and `tb/celery_hsum_tb.sv`.
+Each release builds from its own commit: clone the repository next to the
+locked files of its time, `git checkout` the commit, and run `make signoff
+SIGNOFF_ARGS=--record` with an empty `build/` (under 3 hours on 7
+threads), then `--release`. Release 2.0 is `f66719c` (runs R22 and
+R24), release 1.2 `7a208e1` (run R18), release 1.1 `98b0480` (runs R15
+and R16) and release 1.0 `75fc25e` (run R09, whose Makefile default is 8
+threads). Their `lock` item compares the checkout with the locked files.
+Today's locked files hold ECO 1's bench, so against them `signoff lock`
+fails at releases 1.0, 1.1 and 1.2, on the two bench files
+`tb/axi_memory.sv` and `tb/celery_hsum_tb.sv`, and passes at release 2.0.
 
-## Work after release 1.2
+## Release 2.0
 
-Main is on its way to release 2.0, a new base. No release has been cut
-from it. The changes so far:
+Changes against release 1.2, each with its reason and run:
 
 * ECO 1's read QoS is in the RTL and the bench (see Celery-HSUM block
-  specification, section Reads and R beats). The `eco1` flow variant, its
-  configuration and patches are gone. The ARQOS register is an ordinary
-  register, on a scan chain like its neighbours (run R20), and the
-  sign-off configuration plants the fault `arqos_zero` (ARQOS 0 on harmonic
-  reads), on which the bench fails. The spare-cell groups and the ECO tools
-  (`scripts/eco_routes.py`, `scripts/eco_picture.py`) stay for the next
-  metal change.
-* Each SRAM's clock runs only in the cycles with an access, through a
-  clock gate in its wrapper. `make power-breakdown` splits the sign-off
-  power by group, unit and kind: release 1.2's 95.9 mW were 18.2 mW of
-  logic and 77.7 mW of SRAM, of which 36.7 mW came from the abstract SRAM
-  model's energy on every clock edge. The new base draws 63.5 mW (run R20),
-  against the goal of at most 90 mW that `signoff/celery_hsum.toml` now
-  holds. The saving rests on the abstract model and is an estimate. Its
-  review is rows R3 of the review table.
-* The timing ECO adds its clock buffers in a round of its own and repairs in
-  two later rounds, so that the hold repair times every clock net as
-  extracted. On release 1.2's base the endpoint that had ended at +3.2 ps
-  came out at +9.9 ps against the 10 ps margin. `make signoff` checks the
-  last extraction against the flow's setup and hold margins.
-* In the tree stage each SRAM's access gate takes the place of a clock
-  buffer level above its nearest leaf. In run R20 the gates hung two levels
-  up beside their SRAMs and loaded one tree net, and sign-off's port skew
-  failed (59 ps against 50). Run R21, with the present hang point and the
-  three-round ECO on R20's placement, passes port skew (41.6 ps), ends the
-  AXI port registers within 29.6 ps of their mean and has +10.0 ps of hold
-  at sign-off, the flow's margin.
+  specification, section Reads and R beats). The ARQOS register is an
+  ordinary register on a scan chain, and the sign-off configuration plants
+  the fault `arqos_zero` (ARQOS 0 on harmonic reads), on which the bench
+  fails. The `eco1` flow variant is gone; the spare-cell groups and the ECO
+  tools (`scripts/eco_routes.py`, `scripts/eco_picture.py`) stay.
+* Power: each SRAM's clock runs only in the cycles with an access, through
+  a clock gate in its wrapper (review rows R3). `make power-breakdown`
+  splits the sign-off power by group, unit and kind. Release 1.2's 95.9 mW
+  were 18.2 mW of logic and 77.7 mW of SRAM, of which 36.7 mW came from
+  the abstract SRAM model's energy on every clock edge. Release 2.0 draws
+  63.4 mW, of which the SRAMs' own model gives 4.6 mW. The saving rests on
+  the abstract model and is an estimate.
+* The AXI ready inputs: the read queue takes each pop a cycle late, so
+  `m_axi_arready` no longer reaches the queue's count (R21's -0.6 ps
+  path), and the AW and W registers load only while empty, so
+  `m_axi_awready` and `m_axi_wready` reach one flop each. AR issue is
+  unchanged cycle for cycle, which an SBY proof against the old RTL shows
+  (review rows R4). A bridge that inserts wait states on AW or W now sees
+  a transfer every m + 1 cycles (see the integration notes).
+* The outline of the RTL freeze, 240.475 x 161.765 um, is fixed in the flow
+  settings, and the starting utilization is 52.8%.
+* Timing ECO: a clock round, then two repair rounds that each time every
+  clock net as extracted. The hold repair aims 2 ps above the 10 ps flow
+  margin, since sign-off read an input's hold at FF 0.8 ps below the flow
+  in run R22. `make signoff` checks the last extraction against the flow's
+  margins.
+* Tree stage: each SRAM's access gate takes the place of a clock buffer
+  level above its nearest leaf.
 
-**Nothing on main is signed off.** Run R21's sign-off fails on setup (-0.6
-ps on one endpoint) and on the record (the power moved). Open items, with
-their runs:
+Open items, with their runs:
 
-* The AXI handshake inputs. R21's one failing endpoint runs from
-  `m_axi_arready` through a hold cell on the input's stem (35.8 ps) to the
-  AR request counter, a port register on a late ungated leaf. This is the
-  cost that release 1.2 had on `m_axi_awready`. No fix at the cause is made
-  yet. A change of the AW and W channels that lets the ready inputs reach
-  only their valid registers was traced and passes the bench with the same
-  efficiencies, but it changes the AXI behaviour of review finding DR-1
-  and has not been reviewed or built.
-* AXI port registers within 30 ps of their mean (DR-7): 29.6 ps in R21, but
-  through the tree builder's choices, not a structure that balances them.
-  The late ones are the 17 on ungated leaves and the 40 behind the AR
-  clock gate, which the tree builder gave one delay buffer more than the
-  other AXI gates. Trials of a structure are in run R20's record, the best
-  at 17.3 ps after the tree with hold left 3.2 ps short; none is in the
-  flow.
-* The sign-off record still holds release 1.2's figures, and its power row
-  fails until the next recorded run.
-* RC correlation: 38.2% of nets over 20 um within 10% of extracted, against
-  90% (run R21; 38.7% in R18). The miss is coupling, about half of each
+* AXI port registers (DR-7): within 18.8 ps of their mean on release 2.0's
+  database, against 30, and sign-off's port skew is 25.9 ps. That comes
+  from the tree builder and the flow's trims, not from a structure that
+  balances them by construction (33.2 ps after the tree). The designed
+  structure of run R23, the four AXI gates on one clock net hung on a
+  measured tap, gave 17.0 ps after the tree but failed sign-off: its stage
+  buffer and net share a name that the netlist cannot hold, and 196 R data
+  registers missed hold at FF by up to 12.2 ps. It stays on the branch
+  `axi-clock`.
+* RC correlation: 37.2% of nets over 20 um within 10% of extracted, against
+  90% (38.7% in release 1.2). The miss is coupling, about half of each
   net's capacitance, which one value per layer cannot carry. The
   global-route WNS part passes. It stands in `signoff/pending`.
 * The power figure counts each SRAM twice: the configuration adds the
   specification's 3 mW and 5 mW to each macro, and the abstract model's
   clock energy comes on top. The sum is the command's, and the goal is
   judged on it.
-* The outline follows 53% of the synthesized area, so the RTL changes
-  moved the die from 38,900.4 to 38,834.0 um2 (run R20). The chip keeps
-  the outline of RTL freeze, so the new base should fix it in the flow
-  settings instead. Not done yet.
-* Runs R20 and R21 placed with the flow SDC's earlier estimate for the
-  access gates (-25 ps); the committed -100 ps has been through CI's
-  placement only.
 
 Two locked limits misstate the requirements: the planned cell count is
 100,000 against about 50,000, and the lock has no port budgets for shift
 mode (the configuration gives 2 ns of the 10 ns period at every port).
 
 The RTL was frozen at commit `4c90d37`, with an outline of 240.475 x
-161.765 um (38,900.4 um2) from 53% starting utilization at 3:2. ECO 1 and
-the SRAM access gates are the changes since, each with its reason.
+161.765 um (38,900.4 um2) from 53% starting utilization at 3:2. ECO 1, the
+SRAM access gates and the AXI ready change are the changes since, each
+with its reason.
 
 ## Targets and results
 
-Release 1.2's figures are run R18's and the new base's are run R21's, a
-development run on R20's placement (see their records). Figures are from
-sign-off unless the flow is named.
+Release 1.2's figures are run R18's and release 2.0's are run R24's (see
+their records). Figures are from sign-off unless the flow is named.
 
-| target | required | release 1.2 (R18) | new base (R21) |
+| target | required | release 1.2 (R18) | release 2.0 (R24) |
 |---|---|---|---|
-| `core_clk` setup at SS, 0.63 V, 100 C | 1.0 GHz, no negative slack | +2.1 ps, ECO 1 +2.0 ps | -0.6 ps on one endpoint (fail) |
-| `ctl_clk` setup | 400 MHz | +920.1 ps (flow) | +920.0 ps (flow) |
-| hold at SS, TT and FF | met; the flow keeps 10 ps | +3.2 ps | +10.0 ps |
+| `core_clk` setup at SS, 0.63 V, 100 C | 1.0 GHz, no negative slack | +2.1 ps, ECO 1 +2.0 ps | +11.7 ps |
+| `ctl_clk` setup | 400 MHz | +920.1 ps (flow) | +910.9 ps (flow) |
+| hold at SS, TT and FF | met; the flow keeps 10 ps | +3.2 ps | +11.3 ps |
 | shift mode | met | met | met |
-| cells | about 50,000 | 75,005 synthesized, 1,121 spare | 74,712 synthesized, 1,121 spare |
+| cells | about 50,000 | 75,005 synthesized, 1,121 spare | 74,039 synthesized, 1,121 spare |
 | SRAMs | 13 | 13 | 13 |
-| outline | die area at most 38,900.5 um2 | 38,900.4 um2 | 38,834.0 um2, since the core follows 53% of the new netlist's area |
-| starting utilization | 53% | 53.1% | 53.1% |
-| SLVT share | at most 35% | 19.2% | 18.1% |
+| outline | die area at most 38,900.5 um2 | 38,900.4 um2 | 38,900.4 um2 |
+| starting utilization | 53% | 53.1% | 52.8% |
+| SLVT share | at most 35% | 19.2% | 17.5% |
 | scan | at most 16 chains within 10% | 16 of 775 to 776; ECO 1's register in none | 16 of 775 to 776, ARQOS register included; shift check passes |
 | static IR drop | 3% per rail | 2.07% | 1.24% |
-| port skew (sign-off) | 50 ps | 41.5 ps | 41.6 ps (59.0 ps in R20) |
-| AXI port registers (DR-7) | within 30 ps of their mean | 40.4 ps | 29.6 ps |
-| power at TT, `workload` | at most 90 mW (goal) | 95.9 mW | 63.5 mW (estimate, abstract SRAM model) |
-| stage margins | within each stage's margin | met | met: `core_clk` lost 36.5, 45.7, -26.2 and 3.4 ps against 100, 70, 30 and 20 |
-| RC correlation | 90% within 10%; global-route WNS within 20 ps | 38.7%; 11.7 ps | 38.2% (miss); 3.4 ps |
+| port skew (sign-off) | 50 ps | 41.5 ps | 25.9 ps |
+| AXI port registers (DR-7) | within 30 ps of their mean | 40.4 ps | 18.8 ps |
+| power at TT, `workload` | at most 90 mW (goal) | 95.9 mW | 63.4 mW (estimate, abstract SRAM model) |
+| stage margins | within each stage's margin | met | met: `core_clk` lost 43.0, 17.9, -20.4 and 17.6 ps against 100, 70, 30 and 20 |
+| RC correlation | 90% within 10%; global-route WNS within 20 ps | 38.7%; 11.7 ps | 37.2% (miss); 17.6 ps |
 | DRC, LVS | clean | clean | clean |
 | correlator, harmonic efficiency | at least 95% | 98.4%, 97.2% | 98.4%, 97.2% |
 | bench, mutants, coverage, equivalence, gate simulation, faults | pass | pass | pass |
@@ -172,12 +168,13 @@ make ci
 ```
 
 This is what `.ci/run` calls. It runs the model tests,
-`signoff run signoff/celery_hsum.toml --only lock,design,bench,mutants,coverage`,
+the AR queue's equivalence proof,
+`signoff run signoff/celery_hsum.toml --only lock,design,bench,mutants,coverage,faults`,
 the flow through global placement (with the platform compared against the
 kit), `signoff run --early` on the placed database and
-`scripts/check_floorplan.tcl` on it. On a clean checkout of `e23b8ca`,
-with an empty `HOME`, `.ci/run` took 14 minutes on this machine (7
-threads).
+`scripts/check_floorplan.tcl` on it. On a clean checkout of `1b91b86`,
+with an empty `HOME`, `.ci/run` took 20 minutes on this machine (7
+threads), with two full runs beside it.
 
 Every stage and check runs on `NUM_CORES` threads, 7 by default, which is
 the count of every run recorded since R11. Runs with the same inputs and
