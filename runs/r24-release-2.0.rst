@@ -10,8 +10,8 @@ that stage (of the files that the stages read, ``git diff cb1ae86
 f66719c`` touches only ``flow/eco.tcl``; the Makefile's change is the CI
 target), R22 built them from an empty folder, and the stage
 hashes matched, so ``make signoff SIGNOFF_ARGS=--record`` started at the
-timing ECO (19:19) and ended its sign-off at 20:35. We ran out of session
-time for a second build from an empty folder. ``make signoff
+timing ECO (19:19) and ended its sign-off at 20:35. A second build from an
+empty folder did not fit in the time left. ``make signoff
 SIGNOFF_ARGS=--release`` and ``make views`` followed on the same build.
 
 .. image:: images/r24-release-2.0.png
@@ -19,8 +19,9 @@ SIGNOFF_ARGS=--release`` and ``make views`` followed on the same build.
 Timing ECO
 ----------
 
-The clock round added the AXI trims and the useful skew, and the two repair
-rounds then read each extraction. The first repair round put in 661 hold
+The clock round put trim buffers ahead of the 9 leaves with early AXI port
+registers and routed 18 nets again, and the two repair rounds then read
+each extraction. The first repair round put in 661 hold
 cells against one in R22, since every hold slack under 12 ps is now
 repaired. After it the extraction read +11.7 ps of setup and +8.0 ps of
 hold, and the second round's nine hold cells closed it::
