@@ -90,8 +90,8 @@ sign-off on two counts:
   so the items that read it (rtl, structure, crossings, equiv, power, ir
   and part of gatesim) stopped with ``Cannot add cell
   `\axi_port_clock_stage' because a signal with the same name was already
-  created``, and the parasitics item found the net partly extracted. Renaming the net is the
-  fix, and it has not been run.
+  created``, and the parasitics item found the net partly extracted. Commit ``6767c7a`` on the
+  branch renames the net. It has not been run.
 * Hold at FF: 196 endpoints, all ``axi/r_data_q``, miss by up to 12.2 ps
   (``m_axi_rdata[118]`` to ``axi/r_data_q[118]``). The capture banks sit 4
   to 15 ps after the mean there, which the R data inputs pay in hold, and
