@@ -188,7 +188,10 @@ if {$change} {
             }
             puts "eco: $name split into [expr {([llength $loads] + 23) / 24}] groups"
         }
-        repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+        # No buffer removal: the round keeps the hold cells and port buffers of earlier rounds and
+        # stages, and OpenROAD's buffer-removal move crashed (signal 11 in Resizer::stitchTrees)
+        # in the second repair round of run R26.
+        repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -verbose
         # Hold repair with the smallest delay cell only
         # repair_timing uses one cell for every insertion (HB4, by delay over area) and silently skips
         # a pin where that costs more than its setup slack less the margin. An HB4 costs about 105 ps
