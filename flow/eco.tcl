@@ -43,6 +43,54 @@ proc violations {} {
     return [expr {$setup < 0 || $hold * 1e12 < $::hold_margin || $electrical > 0}]
 }
 
+# Adds to the dict named by touched_name the nets of every core cell within 0.3 um to the side or
+# a row above or below one of the cells in insts, and returns how many it added
+proc eco_nets_beside {block insts touched_name} {
+    upvar $touched_name touched
+    set dbu [$block getDbUnitsPerMicron]
+    set side [expr {round(0.3 * $dbu)}]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set bin [expr {5 * $dbu}]
+    set boxes {}
+    foreach inst $insts {
+        set box [$inst getBBox]
+        set area [list [expr {[$box xMin] - $side}] [expr {[$box yMin] - $row_height}] \
+            [expr {[$box xMax] + $side}] [expr {[$box yMax] + $row_height}]]
+        lassign $area x0 y0 x1 y1
+        for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+            for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+                dict lappend boxes "$bx,$by" $area
+            }
+        }
+    }
+    set added 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE"} continue
+        set box [$inst getBBox]
+        set near 0
+        foreach key [list "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" \
+            "[expr {[$box xMax] / $bin}],[expr {[$box yMax] / $bin}]"] {
+            if {![dict exists $boxes $key]} continue
+            foreach area [dict get $boxes $key] {
+                lassign $area x0 y0 x1 y1
+                if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                    set near 1
+                    break
+                }
+            }
+        }
+        if {!$near} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+                dict set touched [$net getName] $net
+                incr added
+            }
+        }
+    }
+    return $added
+}
+
 report_tns -digits 1
 set short [violations]
 
@@ -243,51 +291,14 @@ if {$change} {
     # R25 a flop beside new hold cells kept its SE net's wiring from the base route, and when the
     # router's second iteration ripped that net up near them, it stopped with DRT-1231 (no access
     # point). Routed from scratch with the others, the round routed clean.
-    set dbu [$block getDbUnitsPerMicron]
-    set side [expr {round(0.3 * $dbu)}]
-    set row [[lindex [$block getRows] 0] getSite]
-    set row_height [$row getHeight]
-    set bin [expr {5 * $dbu}]
-    set changed_boxes {}
+    set changed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
         if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-        set box [$inst getBBox]
-        set area [list [expr {[$box xMin] - $side}] [expr {[$box yMin] - $row_height}] \
-            [expr {[$box xMax] + $side}] [expr {[$box yMax] + $row_height}]]
-        lassign $area x0 y0 x1 y1
-        for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-            for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
-                dict lappend changed_boxes "$bx,$by" $area
-            }
-        }
+        lappend changed $inst
     }
-    set beside 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getType] ne "CORE"} continue
-        set box [$inst getBBox]
-        set near 0
-        foreach key [list "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" \
-            "[expr {[$box xMax] / $bin}],[expr {[$box yMax] / $bin}]"] {
-            if {![dict exists $changed_boxes $key]} continue
-            foreach area [dict get $changed_boxes $key] {
-                lassign $area x0 y0 x1 y1
-                if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-                    set near 1
-                    break
-                }
-            }
-        }
-        if {!$near} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
-                dict set touched [$net getName] $net
-                incr beside
-            }
-        }
-    }
+    set beside [eco_nets_beside $block $changed touched]
     puts "eco: $beside nets of cells beside new or moved cells"
     dict for {name net} $touched {
         set wire [$net getWire]
@@ -298,8 +309,49 @@ if {$change} {
     puts "eco: [dict size $touched] nets to route again"
     global_route -end_incremental
 
-    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-        -verbose 1
+    # A pin whose net kept its wiring can still have no access point inside a router worker (run
+    # R26: DRT-1231 on a flop's SE pin in the 0th iteration, with the rule above in force). The
+    # router stops at the first such pin; the nets of its cell and of the cells beside it are then
+    # routed from scratch too, and detailed routing starts again, at most five times.
+    set attempt 0
+    set route [list detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+    while {[catch {tee -variable route_log $route} message]} {
+        if {![regexp {\[ERROR DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $route_log -> inst_name pin_name]} {
+            error "eco: detailed routing stopped: $message"
+        }
+        if {[incr attempt] > 5} {
+            error "eco: detailed routing stopped with DRT-1231 after $attempt attempts"
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            error "eco: DRT-1231 names $inst_name, which the database does not hold"
+        }
+        set again [dict create]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set again [$net getName] $net
+            }
+        }
+        eco_nets_beside $block [list $inst] again
+        set kept 0
+        dict for {name net} $again {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr kept
+            }
+        }
+        set iterm [$inst findITerm $pin_name]
+        set pin_net [expr {$iterm eq "NULL" || [$iterm getNet] eq "NULL" ? "none" : [[$iterm getNet] getName]}]
+        puts [format "eco: DRT-1231 on %s/%s (%s at %s, net %s, %s this round); %d nets of it and its neighbours, %d with wiring, routed again" \
+            $inst_name $pin_name [[$inst getMaster] getName] [$inst getLocation] $pin_net \
+            [expr {[dict exists $touched $pin_net] ? "routed again" : "kept"}] [dict size $again] $kept]
+        foreach name [dict keys $again] {
+            dict set touched $name [dict get $again $name]
+        }
+    }
 
     # Fill and supplies
     filler_placement $::env(FILL_CELLS)
