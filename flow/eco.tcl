@@ -91,6 +91,101 @@ proc eco_nets_beside {block insts touched_name} {
     return $added
 }
 
+# Nets whose wiring runs on M2 over an M2 shape of one of their own pins across a GCell line.
+# The router cuts that wire at the worker edge on the pin, takes the pin into the worker, and stops
+# with DRT-1231 when none of the pin's access points lies inside the worker (run R26).
+proc eco_wires_across_pins {block nets} {
+    set grid [$block getGCellGrid]
+    set gx [lsort -integer -unique [$grid getGridX]]
+    set gy [lsort -integer -unique [$grid getGridY]]
+    set m2 [[[$block getDataBase] getTech] findLayer M2]
+    set shapes_of [dict create]
+    set risky {}
+    set decoder [odb::dbWireDecoder]
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        # M2 shapes of the net's pins, placed
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set mterm [$iterm getMTerm]
+            set key "[[$inst getMaster] getName]/[$mterm getName]"
+            if {![dict exists $shapes_of $key]} {
+                set rects {}
+                foreach mpin [$mterm getMPins] {
+                    foreach box [$mpin getGeometry] {
+                        if {[$box getTechLayer] eq $m2} {
+                            lappend rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                        }
+                    }
+                }
+                dict set shapes_of $key $rects
+            }
+            set rects [dict get $shapes_of $key]
+            if {$rects eq {}} continue
+            lassign [$inst getOrigin] ox oy
+            set orient [$inst getOrient]
+            foreach rect $rects {
+                lassign $rect x0 y0 x1 y1
+                switch $orient {
+                    R0 {set r [list [expr {$ox + $x0}] [expr {$oy + $y0}] [expr {$ox + $x1}] [expr {$oy + $y1}]]}
+                    MX {set r [list [expr {$ox + $x0}] [expr {$oy - $y1}] [expr {$ox + $x1}] [expr {$oy - $y0}]]}
+                    MY {set r [list [expr {$ox - $x1}] [expr {$oy + $y0}] [expr {$ox - $x0}] [expr {$oy + $y1}]]}
+                    R180 {set r [list [expr {$ox - $x1}] [expr {$oy - $y1}] [expr {$ox - $x0}] [expr {$oy - $y0}]]}
+                    default {error "eco: orientation $orient of [$inst getName] is not handled"}
+                }
+                lappend pins $r
+            }
+        }
+        if {$pins eq {}} continue
+        # M2 segments of the wire, from the decoder's opcodes: 0 to 3 start a path (plain, at a
+        # junction, a short or a virtual wire), 4 and 5 are points, 6 and 7 vias
+        $decoder begin $wire
+        set layer ""
+        set last {}
+        set hit 0
+        while {!$hit} {
+            set op [$decoder next]
+            if {$op == $::odb::dbWireDecoder_END_DECODE} break
+            switch -- $op {
+                0 - 1 - 2 - 3 {
+                    set layer [$decoder getLayer]
+                    set last {}
+                    if {$op != 0} {set last [$decoder getPoint]}
+                }
+                4 - 5 {
+                    set point [lrange [$decoder getPoint] 0 1]
+                    if {$last ne {} && $layer eq $m2} {
+                        lassign $last ax ay
+                        lassign $point bx by
+                        set sx0 [expr {min($ax, $bx)}]; set sx1 [expr {max($ax, $bx)}]
+                        set sy0 [expr {min($ay, $by)}]; set sy1 [expr {max($ay, $by)}]
+                        foreach r $pins {
+                            lassign $r px0 py0 px1 py1
+                            set lx [expr {max($sx0, $px0)}]; set hx [expr {min($sx1, $px1)}]
+                            set ly [expr {max($sy0, $py0)}]; set hy [expr {min($sy1, $py1)}]
+                            if {$lx > $hx || $ly > $hy} continue
+                            set i [lsearch -integer -sorted -bisect $gx $hx]
+                            set j [lsearch -integer -sorted -bisect $gy $hy]
+                            if {($i >= 0 && [lindex $gx $i] >= $lx) || ($j >= 0 && [lindex $gy $j] >= $ly)} {
+                                set hit 1
+                                break
+                            }
+                        }
+                    }
+                    set last $point
+                }
+                6 - 7 {
+                    set layer [$decoder getLayer]
+                }
+            }
+        }
+        if {$hit} {lappend risky $net}
+    }
+    return $risky
+}
+
 report_tns -digits 1
 set short [violations]
 
@@ -300,6 +395,17 @@ if {$change} {
     }
     set beside [eco_nets_beside $block $changed touched]
     puts "eco: $beside nets of cells beside new or moved cells"
+    set kept {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+            lappend kept $net
+        }
+    }
+    set across [eco_wires_across_pins $block $kept]
+    foreach net $across {
+        dict set touched [$net getName] $net
+    }
+    puts "eco: [llength $across] nets whose wiring crosses a GCell line on one of their own M2 pin shapes"
     dict for {name net} $touched {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
@@ -309,49 +415,10 @@ if {$change} {
     puts "eco: [dict size $touched] nets to route again"
     global_route -end_incremental
 
-    # A pin whose net kept its wiring can still have no access point inside a router worker (run
-    # R26: DRT-1231 on a flop's SE pin in the 0th iteration, with the rule above in force). The
-    # router stops at the first such pin; the nets of its cell and of the cells beside it are then
-    # routed from scratch too, and detailed routing starts again, at most five times.
-    set attempt 0
-    set route [list detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
-        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-    while {[catch {tee -variable route_log $route} message]} {
-        if {![regexp {\[ERROR DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $route_log -> inst_name pin_name]} {
-            error "eco: detailed routing stopped: $message"
-        }
-        if {[incr attempt] > 5} {
-            error "eco: detailed routing stopped with DRT-1231 after $attempt attempts"
-        }
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            error "eco: DRT-1231 names $inst_name, which the database does not hold"
-        }
-        set again [dict create]
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set again [$net getName] $net
-            }
-        }
-        eco_nets_beside $block [list $inst] again
-        set kept 0
-        dict for {name net} $again {
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr kept
-            }
-        }
-        set iterm [$inst findITerm $pin_name]
-        set pin_net [expr {$iterm eq "NULL" || [$iterm getNet] eq "NULL" ? "none" : [[$iterm getNet] getName]}]
-        puts [format "eco: DRT-1231 on %s/%s (%s at %s, net %s, %s this round); %d nets of it and its neighbours, %d with wiring, routed again" \
-            $inst_name $pin_name [[$inst getMaster] getName] [$inst getLocation] $pin_net \
-            [expr {[dict exists $touched $pin_net] ? "routed again" : "kept"}] [dict size $again] $kept]
-        foreach name [dict keys $again] {
-            dict set touched $name [dict get $again $name]
-        }
-    }
+    # No router error is caught: after DRT-1231 a second detailed_route in the same session kept
+    # the first one's violations (1,374 in every iteration of a trial on run R26's database).
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+        -verbose 1
 
     # Fill and supplies
     filler_placement $::env(FILL_CELLS)
