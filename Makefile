@@ -142,14 +142,22 @@ cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 $(ECO) do-6_report
 endef
 
-# Clock buffers first, then two repair rounds, each on the previous round's extracted result
+# Clock buffers first, then two repair rounds, each on the previous round's extracted result, and
+# a third repair round only if the second one's extraction misses the flow's margins
 $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.hash
 	mkdir -p $(ECO_RESULTS)
 	$(call eco_round,$(RESULTS),clock,6_eco)
 	$(call eco_round,$(ECO_RESULTS),repair,6_eco_2)
 	$(call eco_round,$(ECO_RESULTS),repair,6_eco_3)
+	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_3_check ECO_STEP=check \
+	  || { $(MAKE) --no-print-directory eco-round ECO_ROUND_LOG=6_eco_4; }
 	$(ECO) do-gds
 	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/report_clock.tcl RUN_LOG_NAME_STEM=6_3_report_final REPORT_STAGE=6_final
+
+# One more repair round on the timing ECO's last extracted result (called by the recipe above)
+.PHONY: eco-round
+eco-round:
+	$(call eco_round,$(ECO_RESULTS),repair,$(ECO_ROUND_LOG))
 
 # Whole sign-off of the timing ECO's final database, followed by the project's own checks: the
 # flow's setup and hold margins on the extracted result, scan shift, four-state reset and metrics
