@@ -172,8 +172,8 @@ database, the timing ECO's result ``6_final.odb`` (flow variant ``eco``, the
 default of ``make views``), so the layout, the netlist, the parasitics and
 the timing models describe the same block. The figures quoted below from
 run R18 are those of release 1.2's views, written from ECO 1's database
-(flow variant ``eco1``, since retired). No recorded run has written the
-views of release 2.0 yet.
+(flow variant ``eco1``, since retired). Runs R24 and R26 wrote the views of
+releases 2.0 and 2.1, and every read-back check passed (their records).
 
 .. list-table::
    :header-rows: 1
@@ -213,9 +213,9 @@ The technology set-up, the cell lists, the per-layer RC table and the stage
 margins of this block also go with the hand-off, as the flow's defaults for
 the next blocks.
 
-The netlist and the layout hold 59 spare-cell groups (``spare_NN_*``, 1,121
-cells) for metal-only fixes, with their inputs tied low through their own
-tie cells and their outputs open. They are fixed and take no clock, and the
+The netlist and the layout of release 2.1 hold 60 spare-cell groups
+(``spare_NN_*``, 1,140 cells, run R26) for metal-only fixes, with their
+inputs tied low through their own tie cells and their outputs open. They are fixed and take no clock, and the
 chip's flow must keep them. Their contents and places are given in
 `Celery-HSUM block specification <plan.rst>`__ (section Spare cells).
 

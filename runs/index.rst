@@ -242,3 +242,12 @@ record of each run that decided something is beside this table.
      - 0 (global route)
      - 0 router markers (base)
      - 12,209 (before the ECO)
+   * - `R26 <r26-release-2.1.rst>`__
+     - ``a9aeabc`` (release 2.1), clean clone beside the locked files, empty build; stages up to the final report at ``9f748a5``
+     - GDS, timing ECO (clock round and three repair rounds), whole sign-off with ``--record`` and ``--release`` (SIGNOFF PASS), own checks (fail on RC correlation only), views
+     - +2.0 (sign-off) / +910.2 (flow)
+     - 0
+     - +11.8 (sign-off, FF)
+     - 0 (global route)
+     - 0 router markers, DRC passes
+     - 12,088.6

@@ -9,35 +9,50 @@ harmonics of every fundamental and reports the sums over threshold on its
 candidate stream. It is one flat block in ASAP7, built with
 OpenROAD-flow-scripts for 1.0 GHz at SS, 0.63 V and 100 C.
 
-![Routed layout of release 2.0 (run R24), cells coloured by unit, with a key to the units, the AXI and ctl_clk bands, the SRAM roles, the spare-cell groups and the pin groups](runs/images/r24-release-2.0.png)
+![Routed layout of release 2.1 (run R26), cells coloured by unit, with a key to the units, the AXI and ctl_clk bands, the SRAM roles, the spare-cell groups and the pin groups](runs/images/r26-release-2.1.png)
 
 ## Releases
+
+Release 2.1 is commit `a9aeabc`: release 2.0 with the plane packer's abort
+mended, and a timing ECO that routes its rounds clean. Run R26 built it in
+a clean clone beside the locked files, from an empty `build/`, on 8
+threads, and gave SIGNOFF PASS on `signoff/celery_hsum.toml` with
+`--record` and with `--release`. Its stages up to the final report ran at
+`9f748a5`, whose inputs to those stages equal the release's (of the files
+that they read, only `flow/eco.tcl` and the Makefile's timing-ECO recipe
+differ), and gave the same databases as run R25. The timing ECO started
+there three times as it was mended; at `04b1ae0` its rounds routed clean
+and missed setup by 2.3 ps, and the third repair round that `a9aeabc`
+adds for such a miss ran in the same build with the recipe's commands,
+since the Makefile is not among the ECO stamp's inputs (run R26's
+record).
 
 Release 2.0 is commit `f66719c`: ECO 1's read QoS in the RTL, the SRAM
 clocks gated by their access, the AXI ready inputs reaching only a few
 flops, the outline of the RTL freeze fixed in the flow settings, and a
-timing ECO whose hold repair aims above the flow margin. Run R24 gave
-SIGNOFF PASS on `signoff/celery_hsum.toml`, the 90 mW power goal
-included, with `--record` and with `--release`. Its build folder started
-from run R22's, a build of `cb1ae86` from an empty folder whose flow
-inputs equal release 2.0's up to the routed database. Release 1.2 is
-commit `7a208e1`: release 1.1's database with ECO 1 in metal (run R18).
-
-Main is ahead of release 2.0 by a change of the RTL that has no signed-off
-layout yet (see the next section). Run R25 built it from an empty `build/`
-through the routed database, and the timing ECO's first repair round
-stopped in detailed routing.
+timing ECO whose hold repair aims above the flow margin (runs R22 and R24;
+its build folder started from R22's). Its RTL has the abort fault that
+release 2.1 mends. Release 1.2 is commit `7a208e1`: release 1.1's database
+with ECO 1 in metal (run R18).
 
 Each release builds from its own commit: clone the repository next to the
 locked files of its time, `git checkout` the commit, and run `make signoff
-SIGNOFF_ARGS=--record` with an empty `build/` (under 3 hours), then
-`--release`. Release 2.0 is `f66719c` (runs R22 and R24), release 1.2
-`7a208e1` (run R18), release 1.1 `98b0480` (runs R15 and R16) and release
-1.0 `75fc25e` (run R09). Releases 1.1 to 2.0 ran on 7 threads and release
-1.0 on 8, each its Makefile's default. The locked files now hold only the
-limits, and `signoff lock` passes at each of these commits.
+SIGNOFF_ARGS=--record` with an empty `build/` (about 4 hours), then
+`--release`. Release 2.1 is `a9aeabc` (run R26), release 2.0 `f66719c` (runs
+R22 and R24), release 1.2 `7a208e1` (run R18), release 1.1 `98b0480` (runs
+R15 and R16) and release 1.0 `75fc25e` (run R09). Release 2.1 ran on 8
+threads, releases 1.1 to 2.0 on 7 and release 1.0 on 8, each its
+Makefile's default. The locked files now hold only the limits, and
+`signoff lock` passes at each of these commits.
 
-## Main after release 2.0
+The metal-ECO tools stay outside the build and CI: `scripts/eco_routes.py`
+lists the nets, cells and connections that differ between two routed DEFs
+of the block, and `scripts/eco_picture.py` draws a region of one with
+chosen cells and nets. They decided ECO 1 in run R17 (at `db15569`) and run
+at `a9aeabc` on run R26's DEFs (its record). Release 2.1 needed no metal
+change: its RTL change went through a new run.
+
+## Release 2.1
 
 Changes against release 2.0, each with its reason and run:
 
@@ -51,42 +66,48 @@ Changes against release 2.0, each with its reason and run:
   Celery-HSUM block specification, section Errors).
 * Bench: the `axi_err` run ends with an abort-window phase on the case
   `abort` (see Design review, verification notes). It fails on release
-  2.0's plane packer in all 18 sweeps and passes on main.
+  2.0's plane packer in all 18 sweeps and passes on release 2.1.
 * Documents: the minimum reset length (16 cycles of each clock, 40 ns at
   the rated clocks, also with `test_mode` at 1), which job a `ctl_rst_n`
   alone drains, the edges of `rready`, `m_axi_bready` and the AW pin
   registers in a drain, and other sentences settled against the RTL.
-* The Makefile's default is 8 threads, the count of run R25.
+* Timing ECO: each repair round's detailed routing stopped with
+  `[ERROR DRT-1231] Pin ... /SE does not have access point` on a flop that
+  the round had not touched (runs R25 and R26). The cause is a kept wire on
+  M2 that runs over an M2 shape of its own pin, the 1 um SE strap of the
+  SDFH flops, across a GCell line: the router cuts the wire at the worker's
+  edge on the pin, takes the pin into that worker, and stops when none of
+  the pin's access points lies inside it. Each round now routes such nets
+  from scratch (`04b1ae0`), with the nets of every cell beside a new or
+  moved cell (`3f5bc0c`). The setup repair no longer removes buffers
+  (`dd54d7d`): OpenROAD's buffer-removal move crashed in R26's second
+  repair round, and the round keeps the hold cells of earlier rounds.
+* The Makefile's default is 8 threads.
 
-Layout: run R25 (record in `runs/`) built main's RTL from an empty
-`build/` on 8 threads through synthesis, placement, the tree, routing and
-the final report: 74,201 cells after synthesis, no overflow at global
-route, no router violations, and +3.6 ps of setup and -4.0 ps of hold in
-the flow before the timing ECO. The timing ECO's clock round ran, and its
-first repair round stopped in detailed routing with `[ERROR DRT-1231] Pin
-candidates.fifo/gen_entry\[6\].word\[60\]$_DFF_P_/SE does not have access
-point`, an OpenROAD router error, on a flop that the round did not touch.
-A free site beside each new cell (`e0510c9`, reverted), more access points
-per pin, another router seed and a separate pin-access step did not change
-it. Routing the nets of every cell beside a new or moved cell from scratch
-did: the round then routed clean, and `flow/eco.tcl` now does that (run
-R25's record). The whole ECO and sign-off have not run with it.
-Until a layout of main is signed off, `make signoff` on main fails, and
-release 2.0 is the signed-off block; its RTL has the abort fault above.
+Layout: run R26 (record in `runs/`). The base stages gave the same
+databases as run R25, byte for byte: 74,188 cells after synthesis (the
+sign-off count), 52.8% starting utilization, no overflow at global route
+and no router violations. The timing ECO ran its clock round and three
+repair rounds, each routed to 0 violations; the third repair round ran
+because the second one's extraction read -2.3 ps of setup. Sign-off reads
++2.0 ps of setup at SS and +11.8 ps of hold at FF, 63.6 mW at TT on the
+`workload` run, and gives SIGNOFF PASS (29 items with `--record`, 30
+with `--release`). The hand-off views and their 38 read-back checks
+pass.
 
 Open items, with their runs:
 
-* The layout of main (see above): no signed-off database.
-* AXI port registers (DR-7): within 18.8 ps of their mean on release 2.0's
-  database, against 30, and sign-off's port skew is 25.9 ps. That comes
-  from the tree builder and the flow's trims, not from a structure that
-  balances them by construction. Run R23 tried such a structure (the four
+* AXI port registers (DR-7): within 26.6 ps of their mean on release 2.1's
+  database (18.8 on release 2.0), against 30, and sign-off's port skew is
+  33.7 ps against 50. Both pass, and both come from the tree builder and
+  the flow's trims, not from a structure that balances them by
+  construction. Run R23 tried such a structure (the four
   AXI gates on one clock net hung on a measured tap; 17.0 ps after the
   tree) and failed sign-off on a cell and a net of one name and on hold at
   FF at 196 R data registers (run R22's record). Its flow change is not in
   the repository.
-* RC correlation: 37.2% of nets over 20 um within 10% of extracted on
-  release 2.0, against 90%. The miss is coupling, about half of each net's
+* RC correlation: 38.1% of nets over 20 um within 10% of extracted on
+  release 2.1, against 90%. The miss is coupling, about half of each net's
   capacitance, which one value per layer cannot carry. The global-route
   WNS part passes. It stands in `signoff/pending`.
 * The power figure counts each SRAM twice: the configuration adds the
@@ -142,29 +163,29 @@ the changes since, each with its reason.
 
 ## Targets and results
 
-Release 1.2's figures are run R18's and release 2.0's are run R24's (see
-their records). Figures are from sign-off unless the flow is named. Every
-`core_clk` slack rests on the SRAMs' typical-only Liberty view, derated,
-and is an estimate.
+Release 2.0's figures are run R24's and release 2.1's are run R26's (see
+their records; release 1.2's are in run R18's). Figures are from sign-off
+unless the flow is named. Every `core_clk` slack rests on the SRAMs'
+typical-only Liberty view, derated, and is an estimate.
 
-| target | required | release 1.2 (R18) | release 2.0 (R24) |
+| target | required | release 2.0 (R24) | release 2.1 (R26) |
 |---|---|---|---|
-| `core_clk` setup at SS, 0.63 V, 100 C | 1.0 GHz, no negative slack | +2.1 ps, ECO 1 +2.0 ps (estimate, typical-only SRAM view) | +11.7 ps (estimate, typical-only SRAM view) |
-| `ctl_clk` setup | 400 MHz | +920.1 ps (flow) | +910.9 ps (flow) |
-| hold at SS, TT and FF | met; the flow keeps 10 ps | +3.2 ps (estimate, typical-only SRAM view) | +11.3 ps (estimate, typical-only SRAM view) |
+| `core_clk` setup at SS, 0.63 V, 100 C | 1.0 GHz, no negative slack | +11.7 ps (estimate, typical-only SRAM view) | +2.0 ps (estimate, typical-only SRAM view) |
+| `ctl_clk` setup | 400 MHz | +910.9 ps (flow) | +910.2 ps (flow) |
+| hold at SS, TT and FF | met; the flow keeps 10 ps | +11.3 ps (estimate, typical-only SRAM view) | +11.8 ps (estimate, typical-only SRAM view) |
 | shift mode | met | met | met |
-| cells | about 50,000 | 75,005 synthesized, 1,121 spare | 74,039 synthesized, 1,121 spare |
+| cells | about 50,000 | 74,039 synthesized, 1,121 spare | 74,188 synthesized, 1,140 spare (60 groups) |
 | SRAMs | 13 | 13 | 13 |
 | outline | die area at most 38,900.5 um2 | 38,900.4 um2 | 38,900.4 um2 |
-| starting utilization | 53% | 53.1% | 52.8% |
-| SLVT share | at most 35% | 19.2% | 17.5% |
-| scan | at most 16 chains within 10% | 16 of 775 to 776; ECO 1's register in none | 16 of 775 to 776, ARQOS register included; shift check passes |
-| static IR drop | 3% per rail | 2.07% | 1.24% |
-| port skew (sign-off) | 50 ps | 41.5 ps | 25.9 ps |
-| AXI port registers (DR-7) | within 30 ps of their mean | 40.4 ps | 18.8 ps |
-| power at TT, `workload` | at most 90 mW (goal) | 95.9 mW | 63.4 mW (estimate, abstract SRAM model) |
-| stage margins | within each stage's margin | met | met: `core_clk` lost 43.0, 17.9, -20.4 and 17.6 ps against 100, 70, 30 and 20 |
-| RC correlation | 90% within 10%; global-route WNS within 20 ps | 38.7%; 11.7 ps | 37.2% (miss); 17.6 ps |
+| starting utilization | 53% | 52.8% | 52.8% |
+| SLVT share | at most 35% | 17.5% | 19.3% |
+| scan | at most 16 chains within 10% | 16 of 775 to 776, ARQOS register included; shift check passes | 16 of 775 to 776; shift check passes |
+| static IR drop | 3% per rail | 1.24% | 1.25% |
+| port skew (sign-off) | 50 ps | 25.9 ps | 33.7 ps |
+| AXI port registers (DR-7) | within 30 ps of their mean | 18.8 ps | 26.6 ps |
+| power at TT, `workload` | at most 90 mW (goal) | 63.4 mW (estimate, abstract SRAM model) | 63.6 mW (estimate, abstract SRAM model) |
+| stage margins | within each stage's margin | met: `core_clk` lost 43.0, 17.9, -20.4 and 17.6 ps against 100, 70, 30 and 20 | met: `core_clk` lost 55.2, 17.5, -19.4 and -3.2 ps against 100, 70, 30 and 20 |
+| RC correlation | 90% within 10%; global-route WNS within 20 ps | 37.2% (miss); 17.6 ps | 38.1% (miss); 3.2 ps |
 | DRC, LVS | clean | clean | clean |
 | correlator, harmonic efficiency | at least 95% | 98.4%, 97.2% | 98.4%, 97.2% |
 | bench, mutants, coverage, equivalence, gate simulation, faults | pass | pass | pass |
@@ -205,13 +226,14 @@ the AR queue's equivalence proof,
 `signoff run signoff/celery_hsum.toml --only lock,design,bench,mutants,coverage,faults`,
 the flow through global placement (with the platform compared against the
 kit), `signoff run --early` on the placed database and
-`scripts/check_floorplan.tcl` on it. On a clean checkout of `1b91b86`,
-with an empty `HOME`, `.ci/run` took 20 minutes on this machine (7
+`scripts/check_floorplan.tcl` on it. On a clean checkout of `04b1ae0`,
+with an empty `HOME`, `.ci/run` took 23 minutes on this machine (8
 threads), with two full runs beside it.
 
 Every stage and check runs on `NUM_CORES` threads, 8 by default, the count
-of run R25; runs R11 to R24 ran on 7. Runs with the same inputs and
-thread count have given the same databases (R12 and R13, R15 and R18).
+of runs R25 and R26; runs R11 to R24 ran on 7. Runs with the same inputs and
+thread count have given the same databases (R12 and R13, R15 and R18, R25
+and R26).
 
 Stage targets are `make platform`, `synth`, `floorplan`, `place`, `cts`,
 `grt`, `route`, `final`, `eco`, `views` and `signoff`; each stage redoes
