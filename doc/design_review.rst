@@ -124,8 +124,11 @@ by the plusarg that selects them.
        skew is 26.0 ps. Run R23 put the four AXI gates on one clock net of
        their own, hung on a measured tap: 17.0 ps after the tree, but its
        sign-off failed on a cell and a net of one name and on hold at FF at
-       196 R data registers. The 30 ps is met, by trims rather than by a
-       designed structure, which stays open
+       196 R data registers. Release 2.1 (run R26) ends them within
+       26.6 ps of their mean on the final database (27.9 ps after the
+       tree), and sign-off's port skew is 33.7 ps. The 30 ps is met, by
+       the tree builder and trims rather than by a designed structure,
+       which stays open
    * - DR-8
      - With 96 reads outstanding and 170 cycles of latency, plus three or
        four cycles of our own registers, the refill reaches 96/174 = 0.55
