@@ -71,7 +71,7 @@ Changes against release 2.0, each with its reason and run:
   the rated clocks, also with `test_mode` at 1), which job a `ctl_rst_n`
   alone drains, the edges of `rready`, `m_axi_bready` and the AW pin
   registers in a drain, and other sentences settled against the RTL.
-* Timing ECO: each repair round's detailed routing stopped with
+* Timing ECO: a repair round's detailed routing stopped with
   `[ERROR DRT-1231] Pin ... /SE does not have access point` on a flop that
   the round had not touched (runs R25 and R26). The cause is a kept wire on
   M2 that runs over an M2 shape of its own pin, the 1 um SE strap of the
@@ -82,6 +82,10 @@ Changes against release 2.0, each with its reason and run:
   moved cell (`3f5bc0c`). The setup repair no longer removes buffers
   (`dd54d7d`): OpenROAD's buffer-removal move crashed in R26's second
   repair round, and the round keeps the hold cells of earlier rounds.
+  The recipe checks the second repair round's extraction against the
+  flow's margins and runs a third repair round on a miss (`a9aeabc`; R26's
+  routing moved its worst setup path by 3.0 ps from the repair's
+  estimate).
 * The Makefile's default is 8 threads.
 
 Layout: run R26 (record in `runs/`). The base stages gave the same
@@ -97,6 +101,10 @@ pass.
 
 Open items, with their runs:
 
+* One pass of `make signoff` at `a9aeabc` from an empty `build/` has not
+  run: R26's base ran at `9f748a5` (equal inputs, the same databases as
+  R25), its timing ECO was started again in the same build as it was
+  mended, and its third repair round ran there with the recipe's commands.
 * AXI port registers (DR-7): within 26.6 ps of their mean on release 2.1's
   database (18.8 on release 2.0), against 30, and sign-off's port skew is
   33.7 ps against 50. Both pass, and both come from the tree builder and
